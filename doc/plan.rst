@@ -1,0 +1,389 @@
+Bokaro-INA design plan
+======================
+
+Bokaro-INA is the upstream ingress and impulse-noise analyzer of a cable headend
+monitor ASIC. It takes demodulated bursts from the adjacent burst receiver,
+rebuilds each received sample from its decided symbol and the burst's channel
+estimate, tracks gain and phase, and measures what is left over. For every
+burst it sends one record with the tracker result, an order-8 complex
+autoregressive model of the channel's noise and up to eight impulse runs. The
+block is a hard macro in IHP SG13G2, closed at 117.5 MHz with seven kit SRAMs.
+
+This plan is the specification of the block. What is seen at its ports and
+registers is specified in :doc:`interface`, and the integration notes are in
+:doc:`integration`. The numerics below are the reference for the bit-exact
+model in ``model/``.
+
+Level, clocks and modes
+-----------------------
+
+The block is one flat level, ``bokaro_ina``. A partition boundary would cut the
+tracker loop, the symbol broadcast or the stall, which are the tightest paths,
+and 33,000 cells with seven macros fit a flat run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Source
+   * - ``clk``
+     - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns
+     - chip clock tree
+   * - ``s_axil_aclk``
+     - ``s_axil_aclk``
+     - 17.02 ns
+     - 40 ns
+     - ``clk`` divided by 2 outside the block, rising edges aligned
+
+``s_axil_aclk`` is constrained as a clock generated from ``clk`` (divide by 2)
+on its own port, so every path between the two domains is timed as synchronous
+and no synchronizer stands between them. In scan shift the chip bypasses its
+divider, so both clocks run at 40 ns in phase. The modes are ``func``
+(``scan_en`` and ``test_mode`` held at 0) and ``shift`` (scan shift at 25 MHz
+over eight chains). Uncertainty is 0.25 ns for setup and 0.05 ns for hold in
+both modes. Sign-off corners are slow (1.08 V, 125 C), typical and fast
+(1.32 V, -40 C), with 5% on-chip variation.
+
+Each reset is asserted and released through a two-flop synchronizer in its own
+domain, so no register changes at a time that the other domain does not
+expect. In ``test_mode`` the reset pins bypass the synchronizers.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Memories
+   * - loader
+     - Checks the header into the header register set of the free bank,
+       writes symbol k at address k, and drops a bad burst to its ``tlast``
+     - burst banks (write)
+   * - remodulator
+     - Maps each decided point to 16-bit I and Q and filters it through the
+       four taps in transposed form. ``REMOD_MULTIPLIERS`` complex 16 x 16
+       multipliers (2 to 4) share the four taps over the two cycles of a
+       symbol
+     - burst banks (read)
+   * - tracker
+     - Forms g times the rebuilt sample, subtracts it from the received sample
+       into the 16-bit error, updates g and writes the error bank
+     - error banks (write)
+   * - impulse detector
+     - Flags samples whose error power exceeds the programmed multiple of the
+       channel floor, keeps the first eight runs and counts them all
+     - none
+   * - Welch
+     - Reads 64-sample segments at 50% overlap, applies the Hann window, feeds
+       the FFT and accumulates power per bin into the burst's page
+     - error banks (read), burst power buffer
+   * - FFT
+     - 64-point streaming radix-2\ :sup:`2` pipeline, halved per stage
+     - none
+   * - spectrum fold
+     - Adds the burst's power into the channel's spectrum and, when the
+       channel is due for a fit, feeds the normalized spectrum to the FFT and
+       keeps lags 0 to 8
+     - burst power buffer, channel power store
+   * - Levinson
+     - Order-8 complex recursion with one shared complex multiply-accumulate
+       and a sequential divider, writes the fit to the channel state
+     - channel state (write)
+   * - record
+     - Builds one 11-beat record per burst and sends it through a FIFO of two
+       records
+     - none
+   * - registers
+     - AXI4-Lite slave with configuration, status, counters, interrupt and
+       read-back of the spectra and channel state
+     - all three stores, for read-back
+   * - stall
+     - Raises the one pipeline stall
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_burst_bank0``, ``u_burst_bank1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - symbol words, ping-pong
+   * - ``u_error_bank0``, ``u_error_bank1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 16-bit complex error, ping-pong
+   * - ``u_chan_power``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - channel spectra, 8 channels x 64 bins
+   * - ``u_chan_state``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 32 words a channel: floor, coefficients, reflection coefficients, scale
+   * - ``u_burst_power``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - power per bin, four 64-bin pages
+
+Bit masks are tied to all ones, the BIST pins are tied off, and A_DLY and B_DLY
+are tied to 1 as the macro datasheets require.
+
+Numerics
+--------
+
+Arithmetic is two's complement. ``sat16`` and ``sat32`` clamp a signed value to
+the 16-bit or 32-bit range, and ``usat32`` clamps an unsigned value to
+2\ :sup:`32` - 1. ``>>`` on a signed value is an arithmetic shift (rounding
+toward minus infinity). A complex value has an I and a Q part, and every
+product and sum below is formed exactly before the stated shift, rounding and
+saturation.
+
+Constellation
+~~~~~~~~~~~~~
+
+A symbol's decided point holds a 4-bit level index for I and for Q. A
+modulation with M levels per axis uses the low log2(M) bits of each index (k)
+and ignores the rest. The mapped value on each axis is (2k - (M - 1)) x S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Modulation
+     - M
+     - S
+   * - 0
+     - QPSK
+     - 2
+     - 5793
+   * - 1
+     - 16-QAM
+     - 4
+     - 2591
+   * - 2
+     - 64-QAM
+     - 8
+     - 1264
+   * - 3
+     - 256-QAM
+     - 16
+     - 628
+
+S is 8192 divided by the square root of the constellation's mean energy per
+axis pair, rounded, so every modulation has an RMS amplitude near 8192.
+
+Remodulator
+~~~~~~~~~~~
+
+The taps h\ :sub:`0` to h\ :sub:`3` are signed 16-bit with 14 fraction bits.
+For symbol n of a burst, with d\ :sub:`m` = 0 for m < 0::
+
+   acc(n)  = h0*d(n) + h1*d(n-1) + h2*d(n-2) + h3*d(n-3)      (exact, complex)
+   rhat(n) = sat16((acc(n) + 2^13) >> 14)                      (each part)
+
+The transposed form gives exactly this sum, because the partial sums are kept
+at full width.
+
+Tracker
+~~~~~~~
+
+The received sample x(n) has 12-bit parts. The gain g is complex 16-bit with 14
+fraction bits and starts every burst at (16384, 0). The step s (0 to 15) comes
+from the ``TRACK_STEP`` register. For each symbol::
+
+   v    = x(n) * 2^18 - g * rhat(n)                           (exact, complex)
+   e(n) = sat16(round_away(v / 2^14))                         (each part)
+   q    = rhat(n) >> 10                                       (6 bits a part)
+   u    = e(n) * conj(q)
+   g    = sat16(g + (u >> s))                                 (each part)
+
+``round_away`` rounds to the nearest integer with ties away from zero. In
+hardware the two candidate sums v + 2\ :sup:`13` and v + 2\ :sup:`13` - 1 are
+both registered in the first loop cycle, and the second cycle takes the second
+when it is negative. The error bank holds e(n) at address n (I in bits 15:0).
+The tracker result for the record is g after the burst's last symbol and the
+error energy::
+
+   P(n) = eI(n)^2 + eQ(n)^2                                    (unsigned, 32 bits)
+   EE   = usat32(sum over n of (P(n) >> 8))
+
+Impulse detector
+~~~~~~~~~~~~~~~~
+
+The threshold is ``T = usat32((F * IMP_MULT) >> 8)``, where F is the floor in
+use for the burst (below) and ``IMP_MULT`` is the 16-bit register value. Sample
+n is flagged when P(n) > T. No sample is flagged while the floor is not valid.
+A run is a maximal sequence of consecutive flagged samples. The detector keeps
+the start index and length of the first eight runs, and counts every run
+(0 to 256) and every flagged sample.
+
+The floor in use for burst b (bursts are numbered in arrival order from 0 after
+a core reset) is the floor of the latest fit of the burst's channel made by a
+burst numbered b - 4 or less. If no such fit exists the floor is not valid.
+This fixed lag covers every burst that can still be in stages 2 and 3 when
+burst b enters stage 1, so stage 1 never waits for a fit (see
+`Pipeline and the stall`_).
+
+Welch and FFT
+~~~~~~~~~~~~~
+
+A burst of L symbols has Welch segments starting at 0, 32, 64 and so on while
+start + 64 <= L, which is (L - 64) / 32 + 1 segments (rounded down) for
+L >= 64 and none below. Each error sample of a segment is windowed::
+
+   y(i) = (e(start + i) * w(i)) >> 15                          (each part)
+
+The Hann table w has w(64 - i) = w(i), and for i = 0 to 32 it is::
+
+   0 79 315 705 1247 1935 2761 3719 4799 5990 7281 8660 10114 11628 13187
+   14778 16384 17989 19580 21139 22653 24107 25486 26777 27968 29048 30006
+   30832 31520 32062 32452 32688 32767
+
+The FFT is the radix-2\ :sup:`2` decimation-in-frequency transform, defined on
+a block of N = 4M complex 16-bit values x(0) to x(N-1) as follows, with
+``half(t) = t >> 1`` on each part and ``mj(z) = (zQ, -zI)`` (multiplication by
+-j), all sums formed at 17 bits or more before the halving::
+
+   for n in 0 .. 2M-1:   s(n) = half(x(n) + x(n+2M))
+                         d(n) = half(x(n) - x(n+2M))
+   for n in 0 .. M-1:    y0(n) = half(s(n) + s(n+M))
+                         y2(n) = half(s(n) - s(n+M))
+                         y1(n) = half(d(n) + mj(d(n+M)))
+                         y3(n) = half(d(n) - mj(d(n+M)))
+   if M = 1:             X(k) = yk(0) for k = 0 .. 3
+   else:                 zk(n) = twiddle(yk(n), (64 / N) * n * k)
+                         Zk = FFT of zk (M points)
+                         X(4m + k) = Zk(m)
+
+``twiddle(y, p)`` multiplies by W(p) = (c(p), -c(p - 16)), where c(p) for p
+modulo 64 is T(p) for p <= 16, -T(32 - p) for 16 < p <= 32, -T(p - 32) for
+32 < p <= 48 and T(64 - p) above, with the quarter table::
+
+   T = 16384 16305 16069 15679 15137 14449 13623 12665 11585 10394 9102
+       7723 6270 4756 3196 1606 0
+
+and each part of the product is ``sat16((exact part + 2^13) >> 14)``. A twiddle
+of p = 0 leaves the value unchanged. The 64-point transform is this definition
+with N = 64, so the output is the DFT divided by 64 to within rounding. The
+power of bin k of a segment is XI(k)\ :sup:`2` + XQ(k)\ :sup:`2`, and the
+burst's power B(k) is the ``usat32`` sum of the bin's power over its segments.
+
+Spectrum fold and fit
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel keeps a spectrum S(k) of 64 unsigned 32-bit words, a spectrum
+valid bit, a fit valid bit and a count of symbols folded since its last fit.
+Core reset clears both valid bits and the count. A burst with at least one
+segment is folded into its channel::
+
+   S(k)  = B(k)                 if the spectrum valid bit is clear
+   S(k)  = usat32(S(k) + B(k))  otherwise
+   count = count + L
+
+The spectrum valid bit is then set. When the count reaches 512 or more, the
+channel is fitted, the count is cleared, the spectrum valid bit is cleared (so
+that the next fold overwrites) and the fit valid bit is set.
+
+The fit normalizes the spectrum to 16 bits. With mx the largest S(k) and b its
+bit length (1 to 32), the scale is sh = b - 15, and
+P(k) = S(k) >> sh for sh >= 0 or S(k) << -sh otherwise, so the largest P(k)
+lies between 16384 and 32767. The lags come from the same FFT, since the
+spectrum is real::
+
+   X      = FFT of P (imaginary parts 0)
+   r(m)   = conj(X(m))     for m = 0 .. 8
+
+The Levinson recursion works on integers, with coefficients a(j) in 16 bits with
+12 fraction bits and reflection coefficients k in 16 bits with 14 fraction
+bits::
+
+   E = r0I << 12
+   for i in 1 .. 8:
+       acc  = (r(i) << 12) + sum for j = 1 .. i-1 of a(j) * r(i-j)   (exact)
+       k(i) = -div(acc, E)                                          (each part)
+       a'(j) = sat16(a(j) + ((k(i) * conj(a(i-j))) >> 14))   for j = 1 .. i-1
+       a'(i) = k(i) >> 2
+       a     = a'
+       m    = min((kI^2 + kQ^2) >> 13, 32767)
+       E    = E - ((E * m) >> 15)
+   F = usat32(E << (sh - 12))  or  E >> (12 - sh) when sh < 12
+
+``div(n, E)`` is sign(n) x min(floor(\|n\| x 2\ :sup:`14` / E), 16383). E stays
+positive, because m <= 32767 and the first E is at least 2\ :sup:`20`. When
+every S(k) is zero the fit writes zero coefficients, zero reflection
+coefficients, sh = 0 and F = 0, and still sets the fit valid bit.
+
+Pipeline and the stall
+----------------------
+
+The tracker processes one symbol every two cycles. Three stages work on
+different bursts at once. Stage 1 is remodulator, tracker and impulse detector.
+Stage 2 is Welch. Stage 3 is fold, fit and record. Every stage takes bursts in
+arrival order. A burst holds one of four slots from the time it enters stage 1
+until its record is in the FIFO, so at most four bursts are inside the
+pipeline. Slot s uses burst bank and error bank s mod 2 and burst power page
+s, and carries the burst's header fields and stage 1 results to stage 3.
+
+Stage 1 takes the next burst when its burst bank is full, its slot is free and
+its error bank has been read by stage 2. Because slot s last held burst b - 4,
+every fit of a burst numbered b - 4 or less has been written when burst b
+enters stage 1. The fit's floor is queued in the slot that made it, and is
+applied to the channel's floor in use when the slot is taken again, which
+gives the fixed lag of the impulse detector without a wait.
+
+Stage 2 skips a burst under 64 symbols. Stage 3 skips the fold and fit of such
+a burst and only sends its record. The FFT takes stage 3's inverse frames
+between stage 2's segments, and the burst power buffer gives stage 2 its
+read-modify-write cycles first, so the fold reads its page in the cycles that
+the Welch unit leaves free.
+
+The registered stall ``stall_q`` is raised when stage 3 has a record to write
+and the FIFO has room for less than one record (the result stream backs up),
+or when no stage has a burst to work on and the loader has no complete burst
+(no burst is ready). A stage that merely waits for its next burst does not
+raise it. In the next cycle the stall freezes every pipeline register, the
+tracker and every SRAM port of the pipeline, through the clock-gate enables and
+the SRAM wrappers. The loader, the register interface and the FIFO's output
+side keep running.
+
+An SRAM wrapper presents read data two unstalled cycles after the read. A read
+in the last cycle before a stall leaves two words in flight, one already
+captured and one on DOUT, so each wrapper has two capture registers loaded
+straight from DOUT and selects between them. Read-back uses any macro cycle
+that the pipeline does not use, stalled cycles included, so a read-back always
+completes.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst length
+     - Stage 1 cycles
+     - Stage 2 FFT cycles
+     - Sustained rate
+   * - 512
+     - 1,024 + overhead
+     - 960 + 64 when a fit is due
+     - one burst per 1,200 cycles
+   * - 64
+     - 128 + overhead
+     - 64
+     - set by stage 1 and stage 3
+
+The target is one 512-symbol burst per 1,200 cycles, which is about 50 Msym/s
+against the 41 Msym/s offered by eight 5.12 Msym/s channels. The bench measures
+it as ``FIGURE burst_cycles``, the mean number of cycles between the last beats
+of successive records over the last 16 of 24 back-to-back 512-symbol bursts.
