@@ -186,8 +186,10 @@ A burst is accepted only when ``tlast`` comes exactly on its last symbol word
 on a header word or on an earlier symbol, or when the last symbol word has no
 ``tlast``. A dropped burst is consumed up to and including the next word with
 ``tlast``. The word after any ``tlast`` is always taken as a header, so the
-loader finds the framing again after a reset or a cut burst. A dropped burst
-gets no number, no record and no effect on any channel.
+loader finds the framing again after a reset or a cut burst. A header word that carries
+``tlast`` is dropped on its own, and the next word is a header. A dropped burst
+gets no number, no record and no effect on any channel. Discarding a dropped
+burst does not depend on ``CTRL.ENABLE``.
 
 ``s_burst_tready`` is high while the loader has a free bank or is discarding a
 dropped burst, and ``CTRL.ENABLE`` is 1 or a burst is in progress. It is low
@@ -357,6 +359,10 @@ addresses read as 0 and ignore writes.
      - RO
      - 
      - page p bin k at 0x1400 + 4 x (64p + k), the raw buffer contents
+
+Each register keeps only its defined bits, and the other bits read 0. While
+the block is idle with every record sent, STATUS reads 0x10, because the stall
+is raised when no burst is ready.
 
 ``irq`` is high while any IRQ_STATUS bit and its enable are both set. The
 counters and status are core-domain values, and read 0 while the core is in

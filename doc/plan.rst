@@ -319,6 +319,13 @@ bits::
        E    = E - ((E * m) >> 15)
    F = usat32(E << (sh - 12))  or  E >> (12 - sh) when sh < 12
 
+The floor is in the units of the channel spectrum, which is a sum over the
+folded segments and carries the Hann window's power and the FFT's division by
+64. For white noise and one 512-symbol burst per fit (15 segments) the mean
+error power P(n) is about 12 times F, so set ``IMP_MULT`` with that ratio in
+mind. A fit made from eight 64-symbol bursts sums only eight segments and gives
+about half the floor.
+
 ``div(n, E)`` is sign(n) x min(floor(\|n\| x 2\ :sup:`14` / E), 16383). E stays
 positive, because m <= 32767 and the first E is at least 2\ :sup:`20`. When
 every S(k) is zero the fit writes zero coefficients, zero reflection
