@@ -1,0 +1,116 @@
+// Twiddle multiplier
+
+module fft_twiddle (
+  input  logic        clk,
+  input  logic [5:0]  angle,
+  input  logic [31:0] in_sample,
+  output logic [31:0] out_sample
+);
+
+  // Radix-4 Booth digit as {negative, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    case (bits)
+      3'b001, 3'b010: return 3'b001;
+      3'b011:         return 3'b010;
+      3'b100:         return 3'b110;
+      3'b101, 3'b110: return 3'b101;
+      default:        return 3'b000;
+    endcase
+  endfunction
+
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++)
+      booth_digits[k] = booth_digit(bits[2*k +: 3]);
+  endfunction
+
+  function automatic logic [7:0][2:0] negate_digits(input logic [7:0][2:0] digits);
+    for (int k = 0; k < 8; k++)
+      negate_digits[k] = {~digits[k][2], digits[k][1:0]};
+  endfunction
+
+  // Partial product with its sign bit inverted
+  function automatic logic [16:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit);
+    logic [16:0] magnitude;
+    logic [16:0] product;
+
+    magnitude = digit[0] ? {multiplicand[15], multiplicand} : digit[1] ? {multiplicand, 1'b0} : 17'd0;
+    product = magnitude ^ {17{digit[2]}};
+    return {~product[16], product[15:0]};
+  endfunction
+
+  // One part of a complex product, a * x + b * y + 2^13, with the inverted sign bits taken back
+  function automatic logic [30:0] product_part(input logic [15:0] a, input logic [7:0][2:0] x,
+                                               input logic [15:0] b, input logic [7:0][2:0] y);
+    logic [30:0] total;
+
+    total = 31'd8192 - 31'd2 * 31'd1431633920;
+    for (int k = 0; k < 8; k++) begin
+      total = total + (31'(booth_row(a, x[k])) << (2 * k)) + (31'(x[k][2]) << (2 * k));
+      total = total + (31'(booth_row(b, y[k])) << (2 * k)) + (31'(y[k][2]) << (2 * k));
+    end
+    return total;
+  endfunction
+
+  // Quarter cosine table
+  function automatic logic [15:0] quarter(input logic [4:0] index);
+    case (index)
+      5'd0:    return 16'd16384;
+      5'd1:    return 16'd16305;
+      5'd2:    return 16'd16069;
+      5'd3:    return 16'd15679;
+      5'd4:    return 16'd15137;
+      5'd5:    return 16'd14449;
+      5'd6:    return 16'd13623;
+      5'd7:    return 16'd12665;
+      5'd8:    return 16'd11585;
+      5'd9:    return 16'd10394;
+      5'd10:   return 16'd9102;
+      5'd11:   return 16'd7723;
+      5'd12:   return 16'd6270;
+      5'd13:   return 16'd4756;
+      5'd14:   return 16'd3196;
+      5'd15:   return 16'd1606;
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] cosine(input logic [5:0] p);
+    if (p <= 6'd16)
+      return quarter(5'(p));
+    if (p <= 6'd32)
+      return 16'd0 - quarter(5'(6'd32 - p));
+    if (p <= 6'd48)
+      return 16'd0 - quarter(5'(p - 6'd32));
+    return quarter(5'(6'd0 - p));
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic [16:0] value);
+    if (value[16] != value[15])
+      return value[16] ? 16'h8000 : 16'h7FFF;
+    return value[15:0];
+  endfunction
+
+  // Look up W(p) = (c(p), -c(p - 16)) a cycle ahead
+  logic [7:0][2:0] real_digits;
+  logic [7:0][2:0] imaginary_digits;
+
+  always_ff @(posedge clk) begin
+    real_digits      <= booth_digits(cosine(angle));
+    imaginary_digits <= booth_digits(16'd0 - cosine(angle - 6'd16));
+  end
+
+  // Round the product and keep it ahead of saturation
+  logic [16:0] rounded_i;
+  logic [16:0] rounded_q;
+
+  always_ff @(posedge clk) begin
+    rounded_i <= 17'(product_part(in_sample[15:0], real_digits, in_sample[31:16], negate_digits(imaginary_digits)) >> 14);
+    rounded_q <= 17'(product_part(in_sample[15:0], imaginary_digits, in_sample[31:16], real_digits) >> 14);
+  end
+
+  assign out_sample = {saturate(rounded_q), saturate(rounded_i)};
+
+endmodule

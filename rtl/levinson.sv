@@ -1,0 +1,390 @@
+// Order-8 Levinson recursion
+
+module levinson (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               stall,
+  input  logic               test_enable,
+  input  logic               start,
+  input  logic [287:0]       lags,
+  input  logic signed [5:0]  scale,
+  output logic               busy,
+  output logic               done,
+  output logic [255:0]       coefficients,
+  output logic [255:0]       reflections,
+  output logic [31:0]        floor_value
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCUMULATE,
+    ACCUMULATE_WAIT,
+    DIVIDE_REAL,
+    DIVIDE_IMAGINARY,
+    REFLECT,
+    UPDATE,
+    FINISH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    SUM,
+    STEP,
+    MAGNITUDE
+  } operation_t;
+
+  // Radix-4 Booth digit as {negative, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    case (bits)
+      3'b001, 3'b010: return 3'b001;
+      3'b011:         return 3'b010;
+      3'b100:         return 3'b110;
+      3'b101, 3'b110: return 3'b101;
+      default:        return 3'b000;
+    endcase
+  endfunction
+
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] value, input logic negate);
+    logic [16:0] bits;
+
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++)
+      booth_digits[k] = booth_digit(bits[2*k +: 3]) ^ {negate, 2'b00};
+  endfunction
+
+  function automatic logic [7:0][2:0] negate_digits(input logic [7:0][2:0] digits);
+    for (int k = 0; k < 8; k++)
+      negate_digits[k] = {~digits[k][2], digits[k][1:0]};
+  endfunction
+
+  // Partial product with its sign bit inverted
+  function automatic logic [16:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit);
+    logic [16:0] magnitude;
+    logic [16:0] product;
+
+    magnitude = digit[0] ? {multiplicand[15], multiplicand} : digit[1] ? {multiplicand, 1'b0} : 17'd0;
+    product = magnitude ^ {17{digit[2]}};
+    return {~product[16], product[15:0]};
+  endfunction
+
+  // One part of a complex product, a * x + b * y, with the inverted sign bits taken back
+  function automatic logic [32:0] product_part(input logic [15:0] a, input logic [7:0][2:0] x,
+                                               input logic [15:0] b, input logic [7:0][2:0] y);
+    logic [32:0] total;
+
+    total = 33'd0 - 33'd2 * 33'd1431633920;
+    for (int k = 0; k < 8; k++) begin
+      total = total + (33'(booth_row(a, x[k])) << (2 * k)) + (33'(x[k][2]) << (2 * k));
+      total = total + (33'(booth_row(b, y[k])) << (2 * k)) + (33'(y[k][2]) << (2 * k));
+    end
+    return total;
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic [20:0] value);
+    if ($signed(value) > 21'sd32767)
+      return 16'h7FFF;
+    if ($signed(value) < -21'sd32768)
+      return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  function automatic logic [31:0] lag(input logic [287:0] all, input logic [3:0] index);
+    return all[32 * index +: 32];
+  endfunction
+
+  state_t      state;
+  logic [3:0]  order;
+  logic [3:0]  term;
+  logic        operand_valid;
+  logic        product_valid;
+  logic        result_valid;
+  logic        divider_busy;
+  logic [15:0] divider_reflection;
+  logic [27:0] energy;
+  logic [31:0] reflection;
+  logic [8:1][31:0] coefficient;
+  logic [8:1][31:0] reflection_store;
+
+  assign busy = state != IDLE;
+
+  // Detect an empty pipeline and the end of the last E update
+  logic drained;
+  logic finished;
+
+  assign drained  = !operand_valid && !product_valid && !result_valid;
+  assign finished = state == FINISH && order == 4'd8 && drained && !divider_busy;
+
+  // Gate the clock on stall and idle
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (~stall & (start | busy | done)),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // Issue multiply-accumulate operations
+  logic       issue;
+  operation_t issue_operation;
+  logic [3:0] issue_index;
+  logic [3:0] pair_index;
+  logic       last_term;
+
+  // Step the coefficients in pairs, 1, i-1, 2, i-2 and so on, so that none is overwritten before its partner reads it
+  assign pair_index = term[0] ? 4'((term + 4'd1) >> 1) : order - (term >> 1);
+
+  always_comb begin
+    issue           = 1'b0;
+    issue_operation = SUM;
+    issue_index     = term;
+    last_term       = 1'b0;
+    case (state)
+      ACCUMULATE: begin
+        issue     = 1'b1;
+        last_term = term == order - 4'd1 || order == 4'd1;
+      end
+      UPDATE: begin
+        issue           = 1'b1;
+        issue_operation = term == 4'd0 ? MAGNITUDE : STEP;
+        issue_index     = pair_index;
+        last_term       = term == order - 4'd1;
+      end
+      default: ;
+    endcase
+  end
+
+  // Sequence the recursion
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      order <= 4'd0;
+      term  <= 4'd0;
+      done  <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= ACCUMULATE;
+            order <= 4'd1;
+            term  <= 4'd1;
+          end
+        end
+        ACCUMULATE: begin
+          term <= term + 4'd1;
+          if (last_term)
+            state <= ACCUMULATE_WAIT;
+        end
+        ACCUMULATE_WAIT: begin
+          if (!operand_valid && !product_valid)
+            state <= DIVIDE_REAL;
+        end
+        DIVIDE_REAL: begin
+          if (!divider_busy)
+            state <= DIVIDE_IMAGINARY;
+        end
+        DIVIDE_IMAGINARY: begin
+          if (!divider_busy)
+            state <= REFLECT;
+        end
+        REFLECT: begin
+          if (!divider_busy) begin
+            state <= UPDATE;
+            term  <= 4'd0;
+          end
+        end
+        UPDATE: begin
+          term <= term + 4'd1;
+          if (last_term)
+            state <= FINISH;
+        end
+        default: begin
+          if (drained && order != 4'd8) begin
+            state <= ACCUMULATE;
+            order <= order + 4'd1;
+            term  <= 4'd1;
+          end
+          if (finished) begin
+            state <= IDLE;
+            done  <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Load the operands
+  operation_t      operand_operation;
+  logic [3:0]      operand_index;
+  logic            operand_first;
+  logic [31:0]     multiplicand;
+  logic [7:0][2:0] multiplier_i;
+  logic [7:0][2:0] multiplier_q;
+  logic [31:0]     issue_multiplicand;
+  logic [31:0]     issue_multiplier;
+
+  always_comb begin
+    case (issue_operation)
+      SUM: begin
+        issue_multiplicand = coefficient[term];
+        issue_multiplier   = lag(lags, order - term);
+      end
+      STEP: begin
+        issue_multiplicand = reflection;
+        issue_multiplier   = coefficient[order - pair_index];
+      end
+      default: begin
+        issue_multiplicand = reflection;
+        issue_multiplier   = reflection;
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      operand_valid <= 1'b0;
+    else
+      operand_valid <= issue;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      operand_operation <= issue_operation;
+      operand_index     <= issue_index;
+      operand_first     <= term == 4'd1 || issue_operation != SUM;
+      multiplicand      <= issue_multiplicand;
+      multiplier_i      <= booth_digits(issue_multiplier[15:0], 1'b0);
+      multiplier_q      <= booth_digits(issue_multiplier[31:16], issue_operation != SUM);
+    end
+  end
+
+  // Multiply, with the multiplier conjugated for the step and the magnitude
+  operation_t  product_operation;
+  logic [3:0]  product_index;
+  logic        product_first;
+  logic [32:0] product_i;
+  logic [32:0] product_q;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      product_valid <= 1'b0;
+    else
+      product_valid <= operand_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (operand_valid) begin
+      product_operation <= operand_operation;
+      product_index     <= operand_index;
+      product_first     <= operand_first;
+      product_i         <= product_part(multiplicand[15:0], multiplier_i, multiplicand[31:16], negate_digits(multiplier_q));
+      product_q         <= product_part(multiplicand[15:0], multiplier_q, multiplicand[31:16], multiplier_i);
+    end
+  end
+
+  // Accumulate from r(i) << 12, a(j) << 14 or zero
+  operation_t  result_operation;
+  logic [3:0]  result_index;
+  logic [34:0] sum_i;
+  logic [34:0] sum_q;
+  logic [34:0] start_i;
+  logic [34:0] start_q;
+  logic [31:0] order_lag;
+  logic [31:0] stepped;
+
+  assign order_lag = lag(lags, order);
+  assign stepped   = coefficient[product_index];
+
+  always_comb begin
+    case (product_operation)
+      SUM: begin
+        start_i = 35'($signed(order_lag[15:0])) <<< 12;
+        start_q = 35'($signed(order_lag[31:16])) <<< 12;
+      end
+      STEP: begin
+        start_i = 35'($signed(stepped[15:0])) <<< 14;
+        start_q = 35'($signed(stepped[31:16])) <<< 14;
+      end
+      default: begin
+        start_i = 35'd0;
+        start_q = 35'd0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= product_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (product_valid) begin
+      result_operation <= product_operation;
+      result_index     <= product_index;
+      sum_i            <= (product_first ? start_i : sum_i) + 35'($signed(product_i));
+      sum_q            <= (product_first ? start_q : sum_q) + 35'($signed(product_q));
+    end
+  end
+
+  // Divide, and shrink E by each order's magnitude
+  logic [14:0] magnitude;
+
+  assign magnitude = |sum_i[34:28] ? 15'd32767 : sum_i[27:13];
+
+  levinson_divider u_divider (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .load           (state == IDLE && start),
+    .initial_energy ({lags[15:0], 12'd0}),
+    .divide         ((state == DIVIDE_REAL || state == DIVIDE_IMAGINARY) && !divider_busy),
+    .numerator      (state == DIVIDE_REAL ? sum_i : sum_q),
+    .shrink         (result_valid && result_operation == MAGNITUDE),
+    .magnitude      (magnitude),
+    .busy           (divider_busy),
+    .reflection     (divider_reflection),
+    .energy         (energy)
+  );
+
+  // Write the coefficient and reflection stores
+  always_ff @(posedge gated_clk) begin
+    if (state == IDLE && start) begin
+      for (int j = 1; j <= 8; j++)
+        coefficient[j] <= 32'd0;
+    end
+    if (state == DIVIDE_IMAGINARY && !divider_busy)
+      reflection[15:0] <= divider_reflection;
+    if (state == REFLECT && !divider_busy)
+      reflection[31:16] <= divider_reflection;
+    if (state == UPDATE && term == 4'd0) begin
+      reflection_store[order] <= reflection;
+      coefficient[order]      <= {reflection[31], reflection[31], reflection[31:18], reflection[15], reflection[15], reflection[15:2]};
+    end
+    if (result_valid && result_operation == STEP)
+      coefficient[result_index] <= {saturate(21'(sum_q >>> 14)), saturate(21'(sum_i >>> 14))};
+  end
+
+  // Scale the final E to the floor
+  // The fold's scale lies between -14 and 17 and E stays below 2^27, so E << (scale - 12) always fits 32 bits.
+  logic [2:0] left_shift;
+  logic [4:0] right_shift;
+
+  assign left_shift  = 3'(scale - 6'sd12);
+  assign right_shift = 5'(6'sd12 - scale);
+
+  always_ff @(posedge gated_clk) begin
+    if (finished) begin
+      if (scale >= 6'sd12)
+        floor_value <= 32'(energy << left_shift);
+      else
+        floor_value <= 32'(energy >> right_shift);
+    end
+  end
+
+  for (genvar j = 1; j <= 8; j++) begin : g_outputs
+    assign coefficients[32 * (j - 1) +: 32] = coefficient[j];
+    assign reflections[32 * (j - 1) +: 32]  = reflection_store[j];
+  end
+
+endmodule
