@@ -1,0 +1,6 @@
+# Spectrum engine unit test
+
+.PHONY: test
+
+test:
+	./run_tests.sh
