@@ -1,7 +1,7 @@
 // Bokaro-INA top
 
 module bokaro_ina #(
-  parameter REMOD_MULTIPLIERS = 4
+  parameter REMOD_MULTIPLIERS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
