@@ -166,8 +166,13 @@ module loader (
       bank_modulation[bank_select] <= s_burst_tdata[9:8];
       bank_length[bank_select] <= s_burst_tdata[25:16];
     end
-    if (beat && state == TAPS) begin
-      bank_taps[bank_select][32*tap_index +: 32] <= s_burst_tdata;
+
+    // Write each tap slot at a constant offset. Yosys writes a variable part-select here
+    // as a select with a negative base, which Verilator simulates wrongly.
+    for (int k = 0; k < 4; k++) begin
+      if (beat && state == TAPS && tap_index == 2'(k)) begin
+        bank_taps[bank_select][32*k +: 32] <= s_burst_tdata;
+      end
     end
   end
 
