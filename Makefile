@@ -1,0 +1,142 @@
+# Bokaro-INA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# Flow settings and kit
+include flow/config.mk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+# Run-time settings
+# Threads are pinned so that placement repeats from run to run. Yosys's abc hangs where TERM is unset and TMPDIR
+# is long.
+export NUM_CORES = 8
+export TMPDIR = /tmp
+export TERM ?= xterm
+export FLOW_BUILD ?= build/flow
+
+# RTL sources
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(wildcard rtl/*.sv))
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+TIME = /usr/bin/time -f 'Elapsed %e s, peak memory %M KB'
+ORFS = env -u DONT_USE_CELLS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES)
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+SDC_FILES = $(wildcard flow/sdc/*.sdc)
+LOGS = $(FLOW_BUILD)/logs
+
+.PHONY: FORCE synth scan floorplan grid global-place detail-place place ci-flow check-flow check-floorplan \
+	check-floorplan-selftest early clean-flow run-tcl
+
+# Stage keys
+# A stage reruns when the content of its inputs or the value of its settings changes, not their dates. Each key
+# holds the checksums and settings, and is rewritten only when they differ.
+define stage_key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage key changed: $(notdir $@)"; fi
+endef
+
+# Synthesis
+$(FLOW_BUILD)/keys/synth.key: FORCE
+	$(call stage_key,$(RTL_FILES) $(SDC_FILES),$(RTL_FILES) $(LIB_FILES) $(SYNTH_HDL_FRONTEND) $(ABC_AREA) $(SYNTH_ARGS) $(ABC_CLOCK_PERIOD_IN_PS) $(DONT_USE_CELLS))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/keys/synth.key
+	@mkdir -p $(LOGS)
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: neither $(DESIGN_JSON) nor rtl/*.sv"; exit 1; }
+	$(ORFS) clean_synth
+	$(TIME) $(ORFS) do-yosys-canonicalize do-yosys
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_BUILD)/reports/synth_cells.txt: $(FLOW_BUILD)/synth.v flow/synth_report.tcl
+	@mkdir -p $(dir $@)
+	$(OPENROAD) flow/synth_report.tcl 2>&1 | tee $(LOGS)/synth_report.log
+
+synth: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/synth_cells.txt
+
+# Scan flop replacement
+$(FLOW_BUILD)/keys/scan.key: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reports/synth_cells.txt FORCE
+	$(call stage_key,$< flow/scan.tcl flow/load.tcl $(SDC_FILES),$(DFT_CHAINS) $(REMOVE_ABC_BUFFERS) $(CORNERS))
+
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/keys/scan.key
+	$(TIME) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+scan: $(FLOW_BUILD)/2_scan.odb
+
+# Floorplan
+$(FLOW_BUILD)/keys/floorplan.key: $(FLOW_BUILD)/2_scan.odb FORCE
+	$(call stage_key,$< flow/floorplan.tcl flow/load.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(IO_PLACER_H) $(IO_PLACER_V) $(IO_PIN_PITCH))
+
+$(FLOW_BUILD)/3_floorplan.odb: $(FLOW_BUILD)/keys/floorplan.key
+	$(TIME) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/3_floorplan.log
+
+floorplan: $(FLOW_BUILD)/3_floorplan.odb
+
+# Power grid
+$(FLOW_BUILD)/keys/grid.key: $(FLOW_BUILD)/3_floorplan.odb FORCE
+	$(call stage_key,$< flow/grid.tcl flow/pdn.tcl flow/load.tcl,)
+
+$(FLOW_BUILD)/4_grid.odb: $(FLOW_BUILD)/keys/grid.key
+	$(TIME) $(OPENROAD) flow/grid.tcl 2>&1 | tee $(LOGS)/4_grid.log
+
+grid: $(FLOW_BUILD)/4_grid.odb
+
+# Global placement
+$(FLOW_BUILD)/keys/global_place.key: $(FLOW_BUILD)/4_grid.odb FORCE
+	$(call stage_key,$< flow/global_place.tcl flow/load.tcl,$(PLACE_DENSITY) $(TIMING_DRIVEN_PLACEMENT))
+
+$(FLOW_BUILD)/5_global_place.odb: $(FLOW_BUILD)/keys/global_place.key
+	$(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global_place.log
+
+global-place: $(FLOW_BUILD)/5_global_place.odb
+
+# Detailed placement
+$(FLOW_BUILD)/keys/detail_place.key: $(FLOW_BUILD)/5_global_place.odb FORCE
+	$(call stage_key,$< flow/detail_place.tcl flow/load.tcl $(SDC_FILES),$(PLACE_REPAIR_TIMING) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES))
+
+$(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/keys/detail_place.key
+	$(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/6_detail_place.log
+
+detail-place place: $(FLOW_BUILD)/6_detail_place.odb
+
+# Flow checks
+CHECKED ?= $(FLOW_BUILD)/5_global_place.odb
+
+check-flow: $(CHECKED)
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/check_flow_$$mode.log || exit 1; \
+	done
+
+check-floorplan: $(CHECKED)
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-floorplan-selftest: $(CHECKED)
+	scripts/check_floorplan_selftest.sh
+
+# Sign-off constraints and taps before routing
+SIGNOFF_CONFIG ?= signoff/bokaro_ina.toml
+
+early: $(CHECKED)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_global_place.odb
+
+# Continuous integration
+# The checks run on the database that the first step placed, even if the sources change meanwhile.
+ci-flow:
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory CHECKED= check-flow early check-floorplan check-floorplan-selftest
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# Session with the flow's settings, for a script of your own
+run-tcl:
+	$(OPENROAD) $(SCRIPT)
+
+# Bench and model targets
+# Other parts of the project add their targets in mk/*.mk.
+-include $(wildcard mk/*.mk)
