@@ -18,11 +18,12 @@ module fft64 (
   // Cycles from a frame's first sample to each stage's first sample, modulo 64
   localparam logic [5:0] STAGE2_START  = 6'(33);
   localparam logic [5:0] TWIDDLE1_LOAD = 6'(49);
-  localparam logic [5:0] STAGE3_START  = 6'(51);
-  localparam logic [5:0] STAGE4_START  = 6'(60);
-  localparam logic [5:0] STAGE5_START  = 6'(66);
-  localparam logic [5:0] STAGE6_START  = 6'(69);
-  localparam logic [5:0] OUTPUT_START  = 6'(71);
+  localparam logic [5:0] STAGE3_START  = 6'(52);
+  localparam logic [5:0] STAGE4_START  = 6'(61);
+  localparam logic [5:0] TWIDDLE2_LOAD = 6'(1);
+  localparam logic [5:0] STAGE5_START  = 6'(68);
+  localparam logic [5:0] STAGE6_START  = 6'(71);
+  localparam logic [5:0] OUTPUT_START  = 6'(73);
 
   logic control_clk;
   logic data_clk;
@@ -86,12 +87,14 @@ module fft64 (
   // Find the twiddle angles n * k, with k the bit-reversed quarter
   logic [5:0] twiddle1_index;
   logic [5:0] twiddle1_angle;
+  logic [3:0] twiddle2_index;
   logic [5:0] twiddle2_angle;
   logic [5:0] output_index;
 
   assign twiddle1_index = position(phase, TWIDDLE1_LOAD);
   assign twiddle1_angle = 6'(twiddle1_index[3:0]) * 6'({twiddle1_index[4], twiddle1_index[5]});
-  assign twiddle2_angle = {4'(phase[1:0]) * 4'({phase[2], phase[3]}), 2'b00};
+  assign twiddle2_index = 4'(position(phase, TWIDDLE2_LOAD));
+  assign twiddle2_angle = {4'(twiddle2_index[1:0]) * 4'({twiddle2_index[2], twiddle2_index[3]}), 2'b00};
   assign output_index   = position(phase, OUTPUT_START);
 
   logic [31:0] stage1_sample;

@@ -7,6 +7,8 @@ module fft_twiddle (
   output logic [31:0] out_sample
 );
 
+  localparam logic [30:0] PRODUCT_CONSTANT = 31'd8192 - 31'd2 * 31'd1431633920;
+
   // Radix-4 Booth digit as {negative, two, one}
   function automatic logic [2:0] booth_digit(input logic [2:0] bits);
     case (bits)
@@ -41,17 +43,28 @@ module fft_twiddle (
     return {~product[16], product[15:0]};
   endfunction
 
-  // One part of a complex product, a * x + b * y + 2^13, with the inverted sign bits taken back
-  function automatic logic [30:0] product_part(input logic [15:0] a, input logic [7:0][2:0] x,
-                                               input logic [15:0] b, input logic [7:0][2:0] y);
-    logic [30:0] total;
+  // Rows of one part of a complex product, a * x + b * y + 2^13, with the inverted sign bits taken
+  // back by the constant row
+  function automatic logic [16:0][30:0] product_rows(input logic [15:0] a, input logic [7:0][2:0] x,
+                                                     input logic [15:0] b, input logic [7:0][2:0] y);
+    logic [16:0][30:0] rows;
 
-    total = 31'd8192 - 31'd2 * 31'd1431633920;
     for (int k = 0; k < 8; k++) begin
-      total = total + (31'(booth_row(a, x[k])) << (2 * k)) + (31'(x[k][2]) << (2 * k));
-      total = total + (31'(booth_row(b, y[k])) << (2 * k)) + (31'(y[k][2]) << (2 * k));
+      rows[k]     = 31'(booth_row(a, x[k])) << (2 * k);
+      rows[k + 8] = 31'(booth_row(b, y[k])) << (2 * k);
     end
-    return total;
+
+    // Place each digit's increment below the next row
+    for (int k = 1; k < 8; k++) begin
+      rows[k][2*k-2]     = x[k-1][2];
+      rows[k + 8][2*k-2] = y[k-1][2];
+    end
+
+    // Add the two last increments into the constant row as a half adder
+    rows[16] = PRODUCT_CONSTANT;
+    rows[16][15] = x[7][2] & y[7][2];
+    rows[16][14] = x[7][2] ^ y[7][2];
+    return rows;
   endfunction
 
   // Quarter cosine table
@@ -102,13 +115,53 @@ module fft_twiddle (
     imaginary_digits <= booth_digits(16'd0 - cosine(angle - 6'd16));
   end
 
-  // Round the product and keep it ahead of saturation
+  // Reduce the product to carry-save form
+  logic [16:0][30:0] i_rows;
+  logic [16:0][30:0] q_rows;
+  logic [30:0]       i_sum;
+  logic [30:0]       i_carry;
+  logic [30:0]       q_sum;
+  logic [30:0]       q_carry;
+  logic [30:0]       product_i_sum;
+  logic [30:0]       product_i_carry;
+  logic [30:0]       product_q_sum;
+  logic [30:0]       product_q_carry;
+
+  assign i_rows = product_rows(in_sample[15:0], real_digits, in_sample[31:16], negate_digits(imaginary_digits));
+  assign q_rows = product_rows(in_sample[15:0], imaginary_digits, in_sample[31:16], real_digits);
+
+  tracker_compressor #(
+    .ROWS  (17),
+    .WIDTH (31)
+  ) u_i_tree (
+    .rows  (i_rows),
+    .sum   (i_sum),
+    .carry (i_carry)
+  );
+
+  tracker_compressor #(
+    .ROWS  (17),
+    .WIDTH (31)
+  ) u_q_tree (
+    .rows  (q_rows),
+    .sum   (q_sum),
+    .carry (q_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    product_i_sum   <= i_sum;
+    product_i_carry <= i_carry;
+    product_q_sum   <= q_sum;
+    product_q_carry <= q_carry;
+  end
+
+  // Round the product a cycle later and keep it ahead of saturation
   logic [16:0] rounded_i;
   logic [16:0] rounded_q;
 
   always_ff @(posedge clk) begin
-    rounded_i <= 17'(product_part(in_sample[15:0], real_digits, in_sample[31:16], negate_digits(imaginary_digits)) >> 14);
-    rounded_q <= 17'(product_part(in_sample[15:0], imaginary_digits, in_sample[31:16], real_digits) >> 14);
+    rounded_i <= 17'((product_i_sum + product_i_carry) >> 14);
+    rounded_q <= 17'((product_q_sum + product_q_carry) >> 14);
   end
 
   assign out_sample = {saturate(rounded_q), saturate(rounded_i)};

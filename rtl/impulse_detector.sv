@@ -97,8 +97,9 @@ module impulse_detector (
 
   // Square I then Q on one set of multipliers, since samples come every
   // other cycle. Each square is split into 8-bit halves so that the products
-  // and their sum take a cycle each.
-  assign square_input = sample_valid ? error[15:0] : held_quadrature;
+  // and their sum take a cycle each. The local in_phase_done picks the input,
+  // as sample_valid arrives late with a wide fanout.
+  assign square_input = in_phase_done ? held_quadrature : error[15:0];
   assign input_high = square_input[15:8];
   assign input_low = square_input[7:0];
   assign square_high = 15'(input_high * input_high);

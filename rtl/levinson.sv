@@ -32,6 +32,8 @@ module levinson (
     MAGNITUDE
   } operation_t;
 
+  localparam logic [34:0] PRODUCT_CONSTANT = 35'd0 - 35'd2 * 35'd1431633920;
+
   // Radix-4 Booth digit as {negative, two, one}
   function automatic logic [2:0] booth_digit(input logic [2:0] bits);
     case (bits)
@@ -67,16 +69,28 @@ module levinson (
   endfunction
 
   // One part of a complex product, a * x + b * y, with the inverted sign bits taken back
-  function automatic logic [32:0] product_part(input logic [15:0] a, input logic [7:0][2:0] x,
-                                               input logic [15:0] b, input logic [7:0][2:0] y);
-    logic [32:0] total;
+  // Rows of one part of a complex product, a * x + b * y, with the inverted sign bits taken back
+  // by the constant row. The rows add up to the exact product modulo 2^35.
+  function automatic logic [16:0][34:0] product_rows(input logic [15:0] a, input logic [7:0][2:0] x,
+                                                     input logic [15:0] b, input logic [7:0][2:0] y);
+    logic [16:0][34:0] rows;
 
-    total = 33'd0 - 33'd2 * 33'd1431633920;
     for (int k = 0; k < 8; k++) begin
-      total = total + (33'(booth_row(a, x[k])) << (2 * k)) + (33'(x[k][2]) << (2 * k));
-      total = total + (33'(booth_row(b, y[k])) << (2 * k)) + (33'(y[k][2]) << (2 * k));
+      rows[k]     = 35'(booth_row(a, x[k])) << (2 * k);
+      rows[k + 8] = 35'(booth_row(b, y[k])) << (2 * k);
     end
-    return total;
+
+    // Place each digit's increment below the next row
+    for (int k = 1; k < 8; k++) begin
+      rows[k][2*k-2]     = x[k-1][2];
+      rows[k + 8][2*k-2] = y[k-1][2];
+    end
+
+    // Add the two last increments into the constant row as a half adder
+    rows[16] = PRODUCT_CONSTANT;
+    rows[16][15] = x[7][2] & y[7][2];
+    rows[16][14] = x[7][2] ^ y[7][2];
+    return rows;
   endfunction
 
   function automatic logic [15:0] saturate(input logic [20:0] value);
@@ -94,6 +108,7 @@ module levinson (
   state_t      state;
   logic [3:0]  order;
   logic [3:0]  term;
+  logic [3:0]  lag_index;
   logic        operand_valid;
   logic        product_valid;
   logic        result_valid;
@@ -159,6 +174,7 @@ module levinson (
       state <= IDLE;
       order <= 4'd0;
       term  <= 4'd0;
+      lag_index <= 4'd0;
       done  <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -168,10 +184,12 @@ module levinson (
             state <= ACCUMULATE;
             order <= 4'd1;
             term  <= 4'd1;
+            lag_index <= 4'd0;
           end
         end
         ACCUMULATE: begin
           term <= term + 4'd1;
+          lag_index <= lag_index - 4'd1;
           if (last_term)
             state <= ACCUMULATE_WAIT;
         end
@@ -203,6 +221,7 @@ module levinson (
             state <= ACCUMULATE;
             order <= order + 4'd1;
             term  <= 4'd1;
+            lag_index <= order;
           end
           if (finished) begin
             state <= IDLE;
@@ -227,7 +246,7 @@ module levinson (
     case (issue_operation)
       SUM: begin
         issue_multiplicand = coefficient[term];
-        issue_multiplier   = lag(lags, order - term);
+        issue_multiplier   = lag(lags, lag_index);
       end
       STEP: begin
         issue_multiplicand = reflection;
@@ -258,12 +277,47 @@ module levinson (
     end
   end
 
-  // Multiply, with the multiplier conjugated for the step and the magnitude
+  // Multiply, with the multiplier conjugated for the step and the magnitude.
+  // Pick the accumulator's start word here, a cycle ahead of the add, since
+  // the order and index selects are too slow in front of the adder.
   operation_t  product_operation;
   logic [3:0]  product_index;
   logic        product_first;
-  logic [32:0] product_i;
-  logic [32:0] product_q;
+  logic [16:0][34:0] i_rows;
+  logic [16:0][34:0] q_rows;
+  logic [34:0] i_sum;
+  logic [34:0] i_carry;
+  logic [34:0] q_sum;
+  logic [34:0] q_carry;
+  logic [34:0] product_i_sum;
+  logic [34:0] product_i_carry;
+  logic [34:0] product_q_sum;
+  logic [34:0] product_q_carry;
+  logic [31:0] product_start;
+  logic [31:0] order_lag;
+
+  assign order_lag = lag(lags, order);
+  assign i_rows = product_rows(multiplicand[15:0], multiplier_i, multiplicand[31:16], negate_digits(multiplier_q));
+  assign q_rows = product_rows(multiplicand[15:0], multiplier_q, multiplicand[31:16], multiplier_i);
+
+  // Reduce to carry-save form, added up with the accumulator
+  tracker_compressor #(
+    .ROWS  (17),
+    .WIDTH (35)
+  ) u_i_tree (
+    .rows  (i_rows),
+    .sum   (i_sum),
+    .carry (i_carry)
+  );
+
+  tracker_compressor #(
+    .ROWS  (17),
+    .WIDTH (35)
+  ) u_q_tree (
+    .rows  (q_rows),
+    .sum   (q_sum),
+    .carry (q_carry)
+  );
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
@@ -277,8 +331,11 @@ module levinson (
       product_operation <= operand_operation;
       product_index     <= operand_index;
       product_first     <= operand_first;
-      product_i         <= product_part(multiplicand[15:0], multiplier_i, multiplicand[31:16], negate_digits(multiplier_q));
-      product_q         <= product_part(multiplicand[15:0], multiplier_q, multiplicand[31:16], multiplier_i);
+      product_i_sum     <= i_sum;
+      product_i_carry   <= i_carry;
+      product_q_sum     <= q_sum;
+      product_q_carry   <= q_carry;
+      product_start     <= operand_operation == SUM ? order_lag : coefficient[operand_index];
     end
   end
 
@@ -289,21 +346,16 @@ module levinson (
   logic [34:0] sum_q;
   logic [34:0] start_i;
   logic [34:0] start_q;
-  logic [31:0] order_lag;
-  logic [31:0] stepped;
-
-  assign order_lag = lag(lags, order);
-  assign stepped   = coefficient[product_index];
 
   always_comb begin
     case (product_operation)
       SUM: begin
-        start_i = 35'($signed(order_lag[15:0])) <<< 12;
-        start_q = 35'($signed(order_lag[31:16])) <<< 12;
+        start_i = 35'($signed(product_start[15:0])) <<< 12;
+        start_q = 35'($signed(product_start[31:16])) <<< 12;
       end
       STEP: begin
-        start_i = 35'($signed(stepped[15:0])) <<< 14;
-        start_q = 35'($signed(stepped[31:16])) <<< 14;
+        start_i = 35'($signed(product_start[15:0])) <<< 14;
+        start_q = 35'($signed(product_start[31:16])) <<< 14;
       end
       default: begin
         start_i = 35'd0;
@@ -323,8 +375,8 @@ module levinson (
     if (product_valid) begin
       result_operation <= product_operation;
       result_index     <= product_index;
-      sum_i            <= (product_first ? start_i : sum_i) + 35'($signed(product_i));
-      sum_q            <= (product_first ? start_q : sum_q) + 35'($signed(product_q));
+      sum_i            <= (product_first ? start_i : sum_i) + product_i_sum + product_i_carry;
+      sum_q            <= (product_first ? start_q : sum_q) + product_q_sum + product_q_carry;
     end
   end
 

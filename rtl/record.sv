@@ -53,19 +53,25 @@ module record (
 
   entry_t       incoming;
   entry_t [1:0] entries;
-  logic         start_entry;
   logic         tail;
   logic         head;
   logic [1:0]   count;
   logic [3:0]   beat_index;
-  logic         beat_moves;
+  logic         advance;
+  logic         record_ends;
   logic         last_moves;
-  logic         load;
-  logic         load_next_record;
-  logic [3:0]   load_index;
-  logic [1:0]   count_after_send;
-  logic [63:0]  start_data;
-  logic [63:0]  continue_data;
+  logic         next_start;
+  logic         next_load;
+  logic [3:0]   next_index;
+  logic         next_last;
+  logic         next_head;
+  logic         select_start;
+  logic         select_entry;
+  logic [3:0]   select_index;
+  logic [1:0][10:0]        select;
+  logic [1:0][10:0]        next_select;
+  logic [1:0][10:0][63:0]  beat_words;
+  logic [63:0]  next_data;
 
   assign incoming = '{
     length:          length,
@@ -105,73 +111,92 @@ module record (
     assign entries[entry] = stored;
   end
 
-  // Move beats out through the output register
-  assign beat_moves = m_rec_tvalid & m_rec_tready;
-  assign last_moves = beat_moves & m_rec_tlast;
-  assign count_after_send = count - {1'b0, last_moves};
-  assign load_next_record = last_moves | ~m_rec_tvalid;
-  assign load = load_next_record ? count_after_send != 2'd0 : beat_moves;
-  assign load_index = load_next_record ? 4'd0 : beat_index + 4'd1;
-  assign start_entry = m_rec_tvalid ? ~head : head;
+  // Lay out the beats
+  function automatic logic [63:0] beat_of(input entry_t source, input int index);
+    case (index)
+      0: return {source.model_floor, source.sequence_number, 5'd0, source.fitted, source.model_valid,
+                 source.floor_valid, 1'b0, source.modulation, source.channel, source.length};
+      1: return {source.error_energy, source.gain};
+      2: return {6'd0, source.flagged_count, 7'd0, source.run_count, source.floor_value};
+      3: return {6'd0, source.run_length[1], 7'd0, source.run_start[1],
+                 6'd0, source.run_length[0], 7'd0, source.run_start[0]};
+      4: return {6'd0, source.run_length[3], 7'd0, source.run_start[3],
+                 6'd0, source.run_length[2], 7'd0, source.run_start[2]};
+      5: return {6'd0, source.run_length[5], 7'd0, source.run_start[5],
+                 6'd0, source.run_length[4], 7'd0, source.run_start[4]};
+      6: return {6'd0, source.run_length[7], 7'd0, source.run_start[7],
+                 6'd0, source.run_length[6], 7'd0, source.run_start[6]};
+      7: return source.coefficients[63:0];
+      8: return source.coefficients[127:64];
+      9: return source.coefficients[191:128];
+      default: return source.coefficients[255:192];
+    endcase
+  endfunction
 
+  for (genvar entry = 0; entry < 2; entry++) begin : g_words
+    for (genvar beat = 0; beat < 11; beat++) begin : g_beat
+      assign beat_words[entry][beat] = beat_of(entries[entry], beat);
+    end
+  end
+
+  // Prepare the next beat from registers alone. m_rec_tready only enables
+  // the output registers, as it arrives late in the cycle.
+  assign advance = ~m_rec_tvalid | m_rec_tready;
+  assign record_ends = m_rec_tvalid & m_rec_tlast;
+  assign last_moves = record_ends & m_rec_tready;
+  assign next_start = ~m_rec_tvalid | m_rec_tlast;
+  assign next_load = next_start ? count != {1'b0, record_ends} : 1'b1;
+  assign next_index = next_start ? 4'd0 : beat_index + 4'd1;
+  assign next_last = next_load && next_index == 4'd10;
+  assign next_head = head ^ record_ends;
+
+  always_comb begin
+    next_data = 64'd0;
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int beat = 0; beat < 11; beat++) begin
+        next_data = next_data | (beat_words[entry][beat] & {64{select[entry][beat]}});
+      end
+    end
+  end
+
+  // Select the beat that follows the advance
+  assign select_start = ~next_load | next_last;
+  assign select_entry = select_start & next_load ? ~next_head : next_head;
+  assign select_index = select_start ? 4'd0 : next_index + 4'd1;
+
+  always_comb begin
+    next_select = '0;
+    next_select[select_entry][select_index] = 1'b1;
+  end
+
+  // Move beats out through the output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= 1'b0;
       head <= 1'b0;
       count <= 2'd0;
       beat_index <= 4'd0;
+      select <= 22'd1;
       m_rec_tvalid <= 1'b0;
       m_rec_tlast <= 1'b0;
     end else begin
       if (push) begin
         tail <= ~tail;
       end
-      if (last_moves) begin
-        head <= ~head;
-      end
-      count <= count_after_send + {1'b0, push};
-      if (load) begin
-        beat_index <= load_index;
-      end else if (beat_moves) begin
-        beat_index <= 4'd0;
-      end
-      if (load_next_record || beat_moves) begin
-        m_rec_tvalid <= load;
-        m_rec_tlast <= load && load_index == 4'd10;
+      count <= count - {1'b0, last_moves} + {1'b0, push};
+      if (advance) begin
+        head <= next_head;
+        beat_index <= next_load ? next_index : 4'd0;
+        select <= next_select;
+        m_rec_tvalid <= next_load;
+        m_rec_tlast <= next_last;
       end
     end
   end
 
-  // Lay out the beats
-  function automatic logic [63:0] beat_of(input entry_t source, input logic [3:0] index);
-    case (index)
-      4'd0: return {source.model_floor, source.sequence_number, 5'd0, source.fitted, source.model_valid,
-                    source.floor_valid, 1'b0, source.modulation, source.channel, source.length};
-      4'd1: return {source.error_energy, source.gain};
-      4'd2: return {6'd0, source.flagged_count, 7'd0, source.run_count, source.floor_value};
-      4'd3: return {6'd0, source.run_length[1], 7'd0, source.run_start[1],
-                    6'd0, source.run_length[0], 7'd0, source.run_start[0]};
-      4'd4: return {6'd0, source.run_length[3], 7'd0, source.run_start[3],
-                    6'd0, source.run_length[2], 7'd0, source.run_start[2]};
-      4'd5: return {6'd0, source.run_length[5], 7'd0, source.run_start[5],
-                    6'd0, source.run_length[4], 7'd0, source.run_start[4]};
-      4'd6: return {6'd0, source.run_length[7], 7'd0, source.run_start[7],
-                    6'd0, source.run_length[6], 7'd0, source.run_start[6]};
-      4'd7: return source.coefficients[63:0];
-      4'd8: return source.coefficients[127:64];
-      4'd9: return source.coefficients[191:128];
-      default: return source.coefficients[255:192];
-    endcase
-  endfunction
-
-  // Form both candidates from registers alone, so that m_rec_tready only
-  // drives the last multiplexer
-  assign start_data = beat_of(entries[start_entry], 4'd0);
-  assign continue_data = beat_of(entries[head], beat_index + 4'd1);
-
   always_ff @(posedge clk) begin
-    if (load) begin
-      m_rec_tdata <= load_next_record ? start_data : continue_data;
+    if (advance && next_load) begin
+      m_rec_tdata <= next_data;
     end
   end
 

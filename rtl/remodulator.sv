@@ -17,6 +17,8 @@ module remodulator #(
   output logic [23:0]  received
 );
 
+  localparam logic [32:0] PRODUCT_CONSTANT = 33'd0 - 33'd2 * 33'd1431633920;
+
   // Take the taps that do not fit the first multiply cycle in the second
   localparam int TAP2_PHASE = 2 / MULTIPLIERS;
   localparam int TAP3_PHASE = 3 / MULTIPLIERS;
@@ -65,17 +67,28 @@ module remodulator #(
     return {~product[16], product[15:0]};
   endfunction
 
-  // One part of a complex product, a * x + b * y, with the inverted sign bits taken back
-  function automatic logic [30:0] product_part(input logic [15:0] a, input logic [7:0][2:0] x,
-                                               input logic [15:0] b, input logic [7:0][2:0] y);
-    logic [30:0] total;
+  // Rows of one part of a complex product, a * x + b * y, with the inverted sign bits taken back
+  // by the constant row. The rows add up to the exact product modulo 2^33.
+  function automatic logic [16:0][32:0] product_rows(input logic [15:0] a, input logic [7:0][2:0] x,
+                                                     input logic [15:0] b, input logic [7:0][2:0] y);
+    logic [16:0][32:0] rows;
 
-    total = 31'd0 - 31'd2 * 31'd1431633920;
     for (int k = 0; k < 8; k++) begin
-      total = total + (31'(booth_row(a, x[k])) << (2 * k)) + (31'(x[k][2]) << (2 * k));
-      total = total + (31'(booth_row(b, y[k])) << (2 * k)) + (31'(y[k][2]) << (2 * k));
+      rows[k]     = 33'(booth_row(a, x[k])) << (2 * k);
+      rows[k + 8] = 33'(booth_row(b, y[k])) << (2 * k);
     end
-    return total;
+
+    // Place each digit's increment below the next row
+    for (int k = 1; k < 8; k++) begin
+      rows[k][2*k-2]     = x[k-1][2];
+      rows[k + 8][2*k-2] = y[k-1][2];
+    end
+
+    // Add the two last increments into the constant row as a half adder
+    rows[16] = PRODUCT_CONSTANT;
+    rows[16][15] = x[7][2] & y[7][2];
+    rows[16][14] = x[7][2] ^ y[7][2];
+    return rows;
   endfunction
 
   function automatic logic [15:0] saturate(input logic [18:0] value);
@@ -130,22 +143,63 @@ module remodulator #(
     end
   end
 
-  // Share the multipliers over the two cycles of a symbol
-  logic signed [30:0] product_i [MULTIPLIERS];
-  logic signed [30:0] product_q [MULTIPLIERS];
+  // Share the multipliers over the two cycles of a symbol, with each tap
+  // loaded one cycle ahead of its multiply
+  logic [32:0] product_i_sum   [MULTIPLIERS];
+  logic [32:0] product_i_carry [MULTIPLIERS];
+  logic [32:0] product_q_sum   [MULTIPLIERS];
+  logic [32:0] product_q_carry [MULTIPLIERS];
 
   for (genvar j = 0; j < MULTIPLIERS; j++) begin : g_multiplier
-    logic [31:0] tap;
+    logic [31:0]       tap;
+    logic [16:0][32:0] i_rows;
+    logic [16:0][32:0] q_rows;
+    logic [32:0]       i_sum;
+    logic [32:0]       i_carry;
+    logic [32:0]       q_sum;
+    logic [32:0]       q_carry;
 
     if (MULTIPLIERS + j < 4) begin : g_shared
-      assign tap = second ? taps[32 * (MULTIPLIERS + j) +: 32] : taps[32 * j +: 32];
+      always_ff @(posedge gated_clk) begin
+        if (symbol_valid)
+          tap <= taps[32 * j +: 32];
+        else if (loaded)
+          tap <= taps[32 * (MULTIPLIERS + j) +: 32];
+      end
     end else begin : g_single
-      assign tap = taps[32 * j +: 32];
+      always_ff @(posedge gated_clk) begin
+        if (symbol_valid)
+          tap <= taps[32 * j +: 32];
+      end
     end
 
+    assign i_rows = product_rows(tap[15:0], symbol_i, tap[31:16], negate_digits(symbol_q));
+    assign q_rows = product_rows(tap[15:0], symbol_q, tap[31:16], symbol_i);
+
+    // Reduce to carry-save form, added up in the accumulate cycle
+    tracker_compressor #(
+      .ROWS  (17),
+      .WIDTH (33)
+    ) u_i_tree (
+      .rows  (i_rows),
+      .sum   (i_sum),
+      .carry (i_carry)
+    );
+
+    tracker_compressor #(
+      .ROWS  (17),
+      .WIDTH (33)
+    ) u_q_tree (
+      .rows  (q_rows),
+      .sum   (q_sum),
+      .carry (q_carry)
+    );
+
     always_ff @(posedge gated_clk) begin
-      product_i[j] <= product_part(tap[15:0], symbol_i, tap[31:16], negate_digits(symbol_q));
-      product_q[j] <= product_part(tap[15:0], symbol_q, tap[31:16], symbol_i);
+      product_i_sum[j]   <= i_sum;
+      product_i_carry[j] <= i_carry;
+      product_q_sum[j]   <= q_sum;
+      product_q_carry[j] <= q_carry;
     end
   end
 
@@ -185,23 +239,25 @@ module remodulator #(
   logic signed [32:0] sum_i;
   logic signed [32:0] sum_q;
 
-  assign sum_i = 33'(product_i[0]) + (symbol_first ? 33'sd0 : 33'(state1_i)) + 33'sd8192;
-  assign sum_q = 33'(product_q[0]) + (symbol_first ? 33'sd0 : 33'(state1_q)) + 33'sd8192;
+  assign sum_i = product_i_sum[0] + product_i_carry[0] + (symbol_first ? 33'sd0 : 33'(state1_i)) + 33'sd8192;
+  assign sum_q = product_q_sum[0] + product_q_carry[0] + (symbol_first ? 33'sd0 : 33'(state1_q)) + 33'sd8192;
 
   always_ff @(posedge gated_clk) begin
     if (accumulate[0]) begin
       rhat     <= {saturate(19'(sum_q >>> 14)), saturate(19'(sum_i >>> 14))};
       received <= symbol_received;
-      state1_i <= 32'(product_i[1]) + (symbol_first ? 32'sd0 : state2_i);
-      state1_q <= 32'(product_q[1]) + (symbol_first ? 32'sd0 : state2_q);
+      state1_i <= 32'(product_i_sum[1] + product_i_carry[1]) + (symbol_first ? 32'sd0 : state2_i);
+      state1_q <= 32'(product_q_sum[1] + product_q_carry[1]) + (symbol_first ? 32'sd0 : state2_q);
     end
     if (accumulate[TAP2_PHASE]) begin
-      state2_i <= 32'(product_i[2 % MULTIPLIERS]) + (accumulate_first[TAP2_PHASE] ? 32'sd0 : 32'(state3_i));
-      state2_q <= 32'(product_q[2 % MULTIPLIERS]) + (accumulate_first[TAP2_PHASE] ? 32'sd0 : 32'(state3_q));
+      state2_i <= 32'(product_i_sum[2 % MULTIPLIERS] + product_i_carry[2 % MULTIPLIERS])
+                + (accumulate_first[TAP2_PHASE] ? 32'sd0 : 32'(state3_i));
+      state2_q <= 32'(product_q_sum[2 % MULTIPLIERS] + product_q_carry[2 % MULTIPLIERS])
+                + (accumulate_first[TAP2_PHASE] ? 32'sd0 : 32'(state3_q));
     end
     if (accumulate[TAP3_PHASE]) begin
-      state3_i <= product_i[3 % MULTIPLIERS];
-      state3_q <= product_q[3 % MULTIPLIERS];
+      state3_i <= 31'(product_i_sum[3 % MULTIPLIERS] + product_i_carry[3 % MULTIPLIERS]);
+      state3_q <= 31'(product_q_sum[3 % MULTIPLIERS] + product_q_carry[3 % MULTIPLIERS]);
     end
   end
 

@@ -44,12 +44,25 @@ module tracker (
     return {~digit[2], digit[1:0]};
   endfunction
 
-  function automatic logic [15:0] saturate(input logic [31:0] value);
-    if ($signed(value) > 32'sd32767)
-      return 16'h7FFF;
-    if ($signed(value) < -32'sd32768)
-      return 16'h8000;
-    return value[15:0];
+  function automatic logic [15:0] saturate_candidate(input logic [18:0] value);
+    if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111)
+      return value[15:0];
+    return value[18] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  // Shift right and saturate, with the overflow found from the top bits
+  // beside the shifter rather than by a compare behind it
+  function automatic logic [15:0] saturate_shifted(input logic [31:0] value, input logic [3:0] shift);
+    logic [15:0] shifted;
+    logic [15:0] same;
+
+    shifted = 16'($signed(value) >>> shift);
+    same[15] = value[30] == value[31];
+    for (int k = 14; k >= 0; k--)
+      same[k] = same[k + 1] & (value[k + 15] == value[31]);
+    if (same[shift])
+      return shifted;
+    return value[31] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   logic        gated_clk;
@@ -186,12 +199,13 @@ module tracker (
     end
   end
 
-  // Round away from zero and saturate in loop cycle two
+  // Round away from zero and saturate in loop cycle two. The overflow tests
+  // look at the top bits alone, as a full compare is too slow for the loop.
   logic [15:0] error_i_next;
   logic [15:0] error_q_next;
 
-  assign error_i_next = saturate(32'($signed(down_i[18] ? down_i : up_i)));
-  assign error_q_next = saturate(32'($signed(down_q[18] ? down_q : up_q)));
+  assign error_i_next = down_i[18] ? saturate_candidate(down_i) : saturate_candidate(up_i);
+  assign error_q_next = down_q[18] ? saturate_candidate(down_q) : saturate_candidate(up_q);
 
   // Form g * 2^step + e * conj(q)
   logic [7:0][31:0] gain_i_rows;
@@ -248,9 +262,13 @@ module tracker (
 
   logic [31:0] gain_i_total;
   logic [31:0] gain_q_total;
+  logic [15:0] gain_i_next;
+  logic [15:0] gain_q_next;
 
   assign gain_i_total = gain_i_sum + gain_i_carry;
   assign gain_q_total = gain_q_sum + gain_q_carry;
+  assign gain_i_next = saturate_shifted(gain_i_total, step_shift);
+  assign gain_q_next = saturate_shifted(gain_q_total, step_shift);
 
   // Update the gain and hand the error out
   always_ff @(posedge gated_clk) begin
@@ -259,8 +277,8 @@ module tracker (
       gain_i     <= 16'd16384;
       gain_q     <= 16'd0;
     end else if (candidates_valid) begin
-      gain_i     <= saturate(32'($signed(gain_i_total) >>> step_shift));
-      gain_q     <= saturate(32'($signed(gain_q_total) >>> step_shift));
+      gain_i     <= gain_i_next;
+      gain_q     <= gain_q_next;
     end
   end
 
