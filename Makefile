@@ -20,7 +20,8 @@ export FLOW_BUILD ?= build/flow
 
 # RTL sources
 DESIGN_JSON ?= design.json
-RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(wildcard rtl/*.sv))
+DESIGN_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell $(DESIGN_FILES) $(DESIGN_JSON)),$(wildcard rtl/*.sv))
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 TIME = /usr/bin/time -f 'Elapsed %e s, peak memory %M KB'
@@ -38,13 +39,16 @@ LOGS = $(FLOW_BUILD)/logs
 # holds the checksums and settings, and is rewritten only when they differ.
 define stage_key
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage key changed: $(notdir $@)"; fi
 endef
 
 # Synthesis
+SYNTH_SETTINGS = $(RTL_FILES) $(LIB_FILES) $(SYNTH_HDL_FRONTEND) $(ABC_AREA) $(SYNTH_ARGS) $(ABC_CLOCK_PERIOD_IN_PS) \
+	$(DONT_USE_CELLS)
+
 $(FLOW_BUILD)/keys/synth.key: FORCE
-	$(call stage_key,$(RTL_FILES) $(SDC_FILES),$(RTL_FILES) $(LIB_FILES) $(SYNTH_HDL_FRONTEND) $(ABC_AREA) $(SYNTH_ARGS) $(ABC_CLOCK_PERIOD_IN_PS) $(DONT_USE_CELLS))
+	$(call stage_key,$(RTL_FILES) $(SDC_FILES),$(SYNTH_SETTINGS))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/keys/synth.key
 	@mkdir -p $(LOGS)
@@ -69,8 +73,11 @@ $(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/keys/scan.key
 scan: $(FLOW_BUILD)/2_scan.odb
 
 # Floorplan
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(IO_PLACER_H) \
+	$(IO_PLACER_V) $(IO_PIN_PITCH)
+
 $(FLOW_BUILD)/keys/floorplan.key: $(FLOW_BUILD)/2_scan.odb FORCE
-	$(call stage_key,$< flow/floorplan.tcl flow/load.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(IO_PLACER_H) $(IO_PLACER_V) $(IO_PIN_PITCH))
+	$(call stage_key,$< flow/floorplan.tcl flow/load.tcl,$(FLOORPLAN_SETTINGS))
 
 $(FLOW_BUILD)/3_floorplan.odb: $(FLOW_BUILD)/keys/floorplan.key
 	$(TIME) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/3_floorplan.log
@@ -97,7 +104,8 @@ global-place: $(FLOW_BUILD)/5_global_place.odb
 
 # Detailed placement
 $(FLOW_BUILD)/keys/detail_place.key: $(FLOW_BUILD)/5_global_place.odb FORCE
-	$(call stage_key,$< flow/detail_place.tcl flow/load.tcl $(SDC_FILES),$(PLACE_REPAIR_TIMING) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES))
+	$(call stage_key,$< flow/detail_place.tcl flow/load.tcl $(SDC_FILES), \
+	  $(PLACE_REPAIR_TIMING) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES))
 
 $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/keys/detail_place.key
 	$(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/6_detail_place.log

@@ -27,3 +27,9 @@ bench:
 
 # Everything that continuous integration runs
 ci: model-test bench ci-flow check-floorplan-selftest
+
+# Draw the layout picture of the placed design
+.PHONY: image
+image: $(FLOW_BUILD)/6_detail_place.odb
+	IMAGE_DB=$< IMAGE_DEF=$(FLOW_BUILD)/image.def openroad -exit -no_init scripts/layout_image.tcl
+	IMAGE_DEF=$(FLOW_BUILD)/image.def IMAGE_PNG=runs/placement.png $(PYTHON_EXE) scripts/layout_image.py

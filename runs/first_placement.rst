@@ -29,4 +29,9 @@ Hold is -0.62 ns at the fast corner with ideal clocks. Hold is repaired after th
 repaired here. The reset paths are met: the synchronized core reset reaches its farthest flop with 1.61 ns of
 recovery slack, and ``rst_n`` meets its 8.51 ns bound with 0.71 ns to spare through the test mode bypass.
 
+A later revision of the RTL (81,786 logic cells, core 2,261.76 x 1,508.22 um) went through the same stage in
+174 s. After three setup passes the worst slack was -2.08 ns, the TNS -88.7 ns over 173 endpoints, and the worst
+path ran from ``u_record.select[5]`` through the record's output selection to ``u_record.m_rec_tdata[49]``, 9.96 ns
+against 7.88 ns required.
+
 Not checked here: routing congestion, the clock tree, IR drop.

@@ -14,6 +14,8 @@ development, 16 multipliers    power grid        n/a         n/a         n/a    
 development, 16 multipliers    global place      -94.29      -133,830    -0.23        527,134            global_placement_checks.rst
 RTL, first complete            global place      -46.26      -87,044     -0.65        1,447,260          first_synthesis.rst
 RTL, first complete            detailed place    -2.48       -402        -0.62        1,478,471          first_placement.rst
+RTL, later revision            detailed place    -2.08       -89         -0.64        1,426,663          first_placement.rst
+RTL 33930c1, path fixes        detailed place    -2.08       -89         -0.64        1,426,663          timing_round_one.rst
 =============================  ================  ==========  ==========  ===========  =================  =============================
 
 The global placement rows are before any repair, so their slack is dominated by unbuffered high-fanout nets. The

@@ -27,7 +27,7 @@ sdc = ["flow/sdc/shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after synthesis and the chains are stitched in layout; the RTL ties scan_out low"
+reason = "the flow replaces the flops by scan flops after synthesis and stitches the chains in layout, and the RTL ties scan_out low"
 
 # Resets
 [[crossing]]
