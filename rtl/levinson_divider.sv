@@ -27,6 +27,7 @@ module levinson_divider (
   logic [14:0] quotient;
   logic        negative;
   logic        saturated;
+  logic [6:0]  absolute_high;
 
   assign busy = operation != IDLE;
 
@@ -103,7 +104,7 @@ module levinson_divider (
       IDLE: begin
         if (divide) begin
           negative  <= numerator[34];
-          saturated <= absolute >= 35'(energy);
+          absolute_high <= absolute[34:28];
           remainder <= absolute[27:0];
           quotient  <= 15'd0;
         end else if (shrink) begin
@@ -112,6 +113,11 @@ module levinson_divider (
         end
       end
       DIVIDE: begin
+        // Test for saturation in the first step, from the registered
+        // magnitude, as the negation and the compare do not fit one cycle.
+        // The reflection is read only after the last step.
+        if (count == 4'd13)
+          saturated <= {absolute_high, remainder} >= 35'(energy);
         if (!sum[28])
           remainder <= sum[27:0];
         else

@@ -41,6 +41,7 @@ module loader (
   logic        in_burst;
   logic        header_ready;
   logic        beat;
+  logic        length_good;
   logic        header_good;
   logic        accept;
   logic        drop;
@@ -52,10 +53,12 @@ module loader (
   assign s_burst_tready = rst_n & (in_burst | (header_ready & enable));
 
   // Check header word 0
+  // Test the length range 1 to 512 as two flat reductions. The plain compare
+  // becomes a serial chain behind the late burst port.
+  assign length_good = s_burst_tdata[25] ? s_burst_tdata[24:16] == 9'd0 : s_burst_tdata[24:16] != 9'd0;
   assign header_good = s_burst_tdata[31:28] == 4'hB
                      && s_burst_tdata[27:26] == 2'b00
-                     && s_burst_tdata[25:16] != 10'd0
-                     && s_burst_tdata[25:16] <= 10'd512
+                     && length_good
                      && s_burst_tdata[15:10] == 6'd0
                      && s_burst_tdata[7:3] == 5'd0;
 

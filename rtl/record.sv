@@ -68,9 +68,9 @@ module record (
   logic         select_start;
   logic         select_entry;
   logic [3:0]   select_index;
-  logic [1:0][10:0]        select;
-  logic [1:0][10:0]        next_select;
-  logic [1:0][10:0][63:0]  beat_words;
+  logic         selected_entry;
+  logic [3:0]   selected_beat;
+  logic [1:0][63:0] entry_words;
   logic [63:0]  next_data;
 
   assign incoming = '{
@@ -133,11 +133,12 @@ module record (
     endcase
   endfunction
 
+  // Pick the selected beat of each entry, then the entry
   for (genvar entry = 0; entry < 2; entry++) begin : g_words
-    for (genvar beat = 0; beat < 11; beat++) begin : g_beat
-      assign beat_words[entry][beat] = beat_of(entries[entry], beat);
-    end
+    assign entry_words[entry] = beat_of(entries[entry], int'(selected_beat));
   end
+
+  assign next_data = entry_words[selected_entry];
 
   // Prepare the next beat from registers alone. m_rec_tready only enables
   // the output registers, as it arrives late in the cycle.
@@ -150,24 +151,10 @@ module record (
   assign next_last = next_load && next_index == 4'd10;
   assign next_head = head ^ record_ends;
 
-  always_comb begin
-    next_data = 64'd0;
-    for (int entry = 0; entry < 2; entry++) begin
-      for (int beat = 0; beat < 11; beat++) begin
-        next_data = next_data | (beat_words[entry][beat] & {64{select[entry][beat]}});
-      end
-    end
-  end
-
   // Select the beat that follows the advance
   assign select_start = ~next_load | next_last;
   assign select_entry = select_start & next_load ? ~next_head : next_head;
   assign select_index = select_start ? 4'd0 : next_index + 4'd1;
-
-  always_comb begin
-    next_select = '0;
-    next_select[select_entry][select_index] = 1'b1;
-  end
 
   // Move beats out through the output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,7 +163,8 @@ module record (
       head <= 1'b0;
       count <= 2'd0;
       beat_index <= 4'd0;
-      select <= 22'd1;
+      selected_entry <= 1'b0;
+      selected_beat <= 4'd0;
       m_rec_tvalid <= 1'b0;
       m_rec_tlast <= 1'b0;
     end else begin
@@ -187,7 +175,8 @@ module record (
       if (advance) begin
         head <= next_head;
         beat_index <= next_load ? next_index : 4'd0;
-        select <= next_select;
+        selected_entry <= select_entry;
+        selected_beat <= select_index;
         m_rec_tvalid <= next_load;
         m_rec_tlast <= next_last;
       end

@@ -95,6 +95,7 @@ module registers (
   logic [31:0] burst_count;
   logic [31:0] drop_count;
   logic [31:0] record_count;
+  logic        record_counted;
   logic [31:0] fit_count;
   logic        core_active;
   logic [1:0]  read_region;
@@ -173,8 +174,11 @@ module registers (
   end
 
   // Count core events
+  // Count a sent record one cycle late, because record_sent follows the
+  // m_rec_tready port within the cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      record_counted <= 1'b0;
       burst_count <= 32'd0;
       drop_count <= 32'd0;
       record_count <= 32'd0;
@@ -182,13 +186,14 @@ module registers (
       core_active <= 1'b0;
     end else begin
       core_active <= 1'b1;
+      record_counted <= record_sent;
       if (burst_accepted) begin
         burst_count <= burst_count + 32'd1;
       end
       if (burst_dropped) begin
         drop_count <= drop_count + 32'd1;
       end
-      if (record_sent) begin
+      if (record_counted) begin
         record_count <= record_count + 32'd1;
       end
       if (fit_made) begin
