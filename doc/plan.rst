@@ -394,3 +394,103 @@ The target is one 512-symbol burst per 1,200 cycles, which is about 50 Msym/s
 against the 41 Msym/s offered by eight 5.12 Msym/s channels. The bench measures
 it as ``FIGURE burst_cycles``, the mean number of cycles between the last beats
 of successive records over the last 16 of 24 back-to-back 512-symbol bursts.
+
+Timing budgets
+--------------
+
+Every register-to-register path at the slow corner has the 8.51 ns period less
+0.25 ns of setup uncertainty, and the 5% late derate takes about 0.4 ns more
+from a full-length path, which leaves about 7.8 ns of cell and wire delay
+before the capturing flop's setup. Scan flops cost about 0.2 ns of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - How it is met
+   * - SRAM read
+     - 8.26 ns less the macro's 6.52 ns clock-to-output with derate (6.85 ns)
+       leaves about 1.05 ns after setup
+     - DOUT feeds only the wrapper's two capture registers, placed at the
+       macro pins
+   * - SRAM inputs
+     - 0.85 ns setup on MEN and WEN, hold up to 0.91 ns at slow and 0.40 ns
+       at fast
+     - driven from registers, with room at the pin edge for hold buffers
+   * - Tracker loop, cycle one
+     - 7.8 ns
+     - x times 2^18 less g times the rebuilt sample in one carry-save tree,
+       with both rounding candidates from one adder (6.8 ns by Liberty
+       estimate before placement)
+   * - Tracker loop, cycle two
+     - 7.8 ns
+     - select, saturate, e times conj(q), shift and the saturating gain add
+       (7.8 ns by Liberty estimate before placement)
+   * - Symbol broadcast
+     - one cycle
+     - one register feeds every tap multiplier, and each multiplier has its
+       own tap register
+   * - Stall
+     - one cycle to every clock-gate enable and SRAM wrapper
+     - registered ``stall_q``, buffered by the flow
+   * - Burst stream inputs
+     - 8.26 - 3.4 = 4.86 ns to the first register
+     - registered at the west pins
+   * - Record stream outputs
+     - 8.26 - 4.3 = 3.96 ns from the last register
+     - outputs come straight from registers, and ``m_rec_tready`` drives only
+       their enables
+   * - AXI4-Lite
+     - 17.02 - 0.25 - 7.7 = 9.07 ns each way
+     - registered at the south pins
+
+Stage cycles
+------------
+
+Measured in the unit tests and the testbench on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 512-symbol burst
+   * - Stage 1
+     - 1,024 cycles of symbols and about 30 of overhead
+   * - Stage 2
+     - 15 segments of 64, one inverse frame of 64, and about 124 cycles of
+       FFT latency and frame alignment: 1,148 to 1,152
+   * - Stage 3 with a fit
+     - about 700 (fold 71, inverse feed 64, lag capture about 140, Levinson
+       415, state writes 18, model read 12)
+
+Stage 2 sets the sustained rate at about 1,152 cycles a burst, against the
+limit of 1,200.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle whose starting utilization is 56%: the area
+of the netlist as floorplanned (after scan-flop replacement and before any
+repair) plus the SRAMs, over the core area. The flow computes it from the
+netlist, so it follows the RTL until RTL freeze. For the netlist of commit
+33930c1 the cells take 1,365,664 um\ :sup:`2` and the SRAMs 544,355
+um\ :sup:`2`, so the core is 2,261.76 x 1,508.22 um (3.41 mm\ :sup:`2`).
+
+Data flows west to east. The north row holds ``u_burst_bank0``,
+``u_error_bank0`` and ``u_burst_power`` in R0 with their pins facing south.
+The south row, mirrored (MX) so that its pins face north, holds
+``u_burst_bank1``, ``u_error_bank1`` and ``u_chan_power``. Each ping-pong pair
+sits opposite itself across the band. ``u_chan_state`` stands at the east edge,
+turned so that its pins face west, below the north row. The burst stream pins
+are on the west edge of the band, the record stream pins on the east edge south
+of ``u_chan_state``, and the AXI4-Lite, scan, clock and reset pins on the south
+edge east of ``u_chan_power``. Macro halos and channels are 40 um wide and kept
+free of cells.
+
+The grid has Metal1 rails, TopMetal1 straps over the block (the block's supply
+pins) and Metal5 straps over the upright SRAMs at a 30 um pair pitch, so that a
+VDD strap always crosses the 38.8 um VDD! band at each macro's pin edge. The
+turned ``u_chan_state`` has horizontal Metal4 bars, so the core's TopMetal1
+straps are offset to cross its VDD! band and join the bars by stacked vias.
+Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
