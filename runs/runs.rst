@@ -17,6 +17,7 @@ RTL, first complete            detailed place    -2.48       -402        -0.62  
 RTL, later revision            detailed place    -2.08       -89         -0.64        1,426,663          first_placement.rst
 RTL 33930c1, path fixes        detailed place    -2.08       -89         -0.64        1,426,663          timing_round_one.rst
 RTL 33930c1, ABC_AREA = 0      detailed place    -4.22       -487        -0.65        1,451,939          abc_speed_script.rst
+RTL 2c0bf5b, path fixes        detailed place    -1.94       -86         -0.64        1,425,353          timing_round_two.rst
 =============================  ================  ==========  ==========  ===========  =================  =============================
 
 The global placement rows are before any repair, so their slack is dominated by unbuffered high-fanout nets. The
