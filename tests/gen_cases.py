@@ -501,6 +501,17 @@ def lengths():
         script.send(burst(rng, strong, 1, modulation, 96))
     script.drain()
 
+    # Wide rebuilt samples, then a gain that swings between its rails
+    script.say("lengths: wide rebuilt samples and gain rails")
+    for modulation in range(4):
+        script.send(following_burst(rng, 2, modulation, 128))
+    script.drain()
+    for step in (0, 1, 2):
+        script.write(bm.TRACK_STEP, step)
+        script.send(swinging_burst(rng, 6, 128))
+        script.drain()
+    script.write(bm.TRACK_STEP, 6)
+
     script.say("lengths: channel state read-back")
     script.read_counters()
     for channel in range(8):
@@ -534,6 +545,24 @@ def opposed_burst(rng, channel, length):
     points = [(rng.randrange(16), rng.randrange(16)) for _ in range(length)]
     rebuilt = bm.remodulate(taps, 3, [bm.symbol_word(0, 0, *point) for point in points])
     samples = [(-2048 if i > 0 else 2047, -2048 if q > 0 else 2047) for i, q in rebuilt]
+    return framed(channel, 3, taps, samples, points)
+
+
+def following_burst(rng, channel, modulation, length):
+    """Rebuilt samples over most of their range with received samples close to them, so the error stays small."""
+    taps = [fixed(cmath.rect(1.6, rng.uniform(-math.pi, math.pi)), 14)]
+    taps += [fixed(cmath.rect(rng.uniform(0.0, 0.3), rng.uniform(-math.pi, math.pi)), 14) for _ in range(3)]
+    points = [(rng.randrange(16), rng.randrange(16)) for _ in range(length)]
+    rebuilt = bm.remodulate(taps, modulation, [bm.symbol_word(0, 0, *point) for point in points])
+    samples = [(clamp(round(i / 16) + rng.randint(-4, 4), 12), clamp(round(q / 16) + rng.randint(-4, 4), 12)) for i, q in rebuilt]
+    return framed(channel, modulation, taps, samples, points)
+
+
+def swinging_burst(rng, channel, length):
+    """Random taps and received samples, so that at a small step the gain overflows by varied amounts."""
+    taps = [(rng.randrange(-0x8000, 0x8000), rng.randrange(-0x8000, 0x8000)) for _ in range(4)]
+    points = [(rng.randrange(16), rng.randrange(16)) for _ in range(length)]
+    samples = [(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(length)]
     return framed(channel, 3, taps, samples, points)
 
 
