@@ -21,6 +21,11 @@ unit-tests:
 	  $(MAKE) --no-print-directory -C $$test || exit 1; \
 	done
 
+# Check the control outputs for X and Z after reset, on the RTL or on the netlist given in FOUR_STATE_FILES
+.PHONY: four-state
+four-state:
+	scripts/four_state_sim.sh $(FOUR_STATE_FILES)
+
 # Run the testbench, coverage and mutants through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)

@@ -46,3 +46,16 @@ reason = "test mode bypasses the synchronizers and the tester holds both resets 
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "sram_2p"
+text = ["if (b_capture_pending) begin", "if (b_capture_pending && !b_capture_select) begin",
+        "if (b_capture_pending && b_capture_select) begin", "if (b_read_stage_2) begin",
+        "assign b_pipe_read_data = b_present_select ? b_capture_1 : b_capture_0;"]
+reason = "the burst power buffer, the only instance, ties port B to writes, so port B never reads for the pipeline"
+
+[[coverage.exclude]]
+module = "fft_twiddle"
+text = ["return value[16] ? 16'h8000 : 16'h7FFF;"]
+reason = "every sample that reaches a twiddle in the Welch and the lag transforms stays within 2^15 - 1 in magnitude, so its product with a twiddle of magnitude at most 1 fits 16 bits; the bound is worked by hand and a random search of the model found no overflow, but it is not formally proved"

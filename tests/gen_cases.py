@@ -174,6 +174,9 @@ class Script:
     def response_delay(self, cycles):
         self.op(OP_MODE, 2 | cycles << 4)
 
+    def test_mode(self, level):
+        self.op(OP_MODE, 4 | int(level) << 4)
+
     def figure(self, which, limit=0):
         self.op(OP_FIGURE, which | limit << 4)
 
@@ -699,6 +702,14 @@ def readback():
     script.response_delay(0)
     script.drain()
 
+    # Read-back of the other pages through Welch and the fold of one burst
+    script.say("readback: burst power pages while another page is accumulated and folded")
+    first = script.model.read(bm.BURST_COUNT)
+    script.send(burst(rng, lines[0], 0, rng.randrange(4), 512))
+    script.poll(bm.STATUS, 0x2, 0x2)
+    read_pages(script, [(first + number) % 4 for number in (1, 2, 3)])
+    script.drain()
+
     # Result stream held back in mid-record
     script.say("readback: m_rec_tready held low after five beats")
     script.ready(READY_LOW_AFTER, 5)
@@ -968,6 +979,29 @@ def resets_phase():
         script.wait_resets()
         script.drain()
         script.read_counters()
+
+    # Reset pins without the synchronizers
+    script.say("resets: each reset in test mode, acting at once")
+    script.write(bm.IRQ_ENABLE, bm.IRQ_RECORD)
+    script.send(burst(rng, lines[6], 6, rng.randrange(4), 64))
+    script.drain()
+    script.irq(True)
+    script.test_mode(True)
+    for pins, length in ((CORE, CORE_MINIMUM), (AXIL, AXIL_MINIMUM), (BOTH, AXIL_MINIMUM)):
+        script.sync()
+        script.reset(pins, length)
+        script.wait_resets()
+        script.send(burst(rng, lines[7], 7, rng.randrange(4), 64))
+        script.read(bm.ID)
+        script.drain()
+        script.read_counters()
+        script.read(bm.IRQ_ENABLE)
+    script.test_mode(False)
+    script.write(bm.IRQ_ENABLE, bm.IRQ_FIT)
+    script.send(burst(rng, lines[6], 6, rng.randrange(4), 64))
+    script.drain()
+    script.read_counters()
+    script.irq()
     return script
 
 
