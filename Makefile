@@ -31,7 +31,7 @@ ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES = $(wildcard flow/sdc/*.sdc)
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: FORCE synth scan floorplan grid global-place detail-place place ci-flow check-flow check-floorplan \
+.PHONY: FORCE synth scan floorplan grid global-place detail-place place clock-tree global-route detail-route final gds power-sources signoff ci-flow check-flow check-floorplan \
 	check-floorplan-selftest early clean-flow run-tcl
 
 # Stage keys
@@ -95,7 +95,8 @@ grid: $(FLOW_BUILD)/4_grid.odb
 
 # Global placement
 $(FLOW_BUILD)/keys/global_place.key: $(FLOW_BUILD)/4_grid.odb FORCE
-	$(call stage_key,$< flow/global_place.tcl flow/load.tcl,$(PLACE_DENSITY) $(TIMING_DRIVEN_PLACEMENT))
+	$(call stage_key,$< flow/global_place.tcl flow/stitch.tcl flow/load.tcl, \
+	  $(PLACE_DENSITY) $(TIMING_DRIVEN_PLACEMENT) $(DFT_CHAINS) $(SCAN_COLUMNS))
 
 $(FLOW_BUILD)/5_global_place.odb: $(FLOW_BUILD)/keys/global_place.key
 	$(TIME) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global_place.log
@@ -111,6 +112,62 @@ $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/keys/detail_place.key
 	$(TIME) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/6_detail_place.log
 
 detail-place place: $(FLOW_BUILD)/6_detail_place.odb
+
+# Clock tree
+CTS_SETTINGS = $(CLOCK_GATE_CELL) $(CLOCK_GATE_SINKS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) \
+	$(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(HOLD_REPAIR_MARGIN)
+
+$(FLOW_BUILD)/keys/clock_tree.key: $(FLOW_BUILD)/6_detail_place.odb FORCE
+	$(call stage_key,$< flow/clock_tree.tcl flow/load.tcl $(SDC_FILES),$(CTS_SETTINGS))
+
+$(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/keys/clock_tree.key
+	$(TIME) $(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/7_clock_tree.log
+
+clock-tree: $(FLOW_BUILD)/7_clock_tree.odb
+
+# Global route
+ROUTE_SETTINGS = $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_CELL) $(ANTENNA_MARGIN) \
+	$(FILL_CELLS) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(HOLD_REPAIR_MARGIN)
+
+$(FLOW_BUILD)/keys/global_route.key: $(FLOW_BUILD)/7_clock_tree.odb FORCE
+	$(call stage_key,$< flow/global_route.tcl flow/load.tcl $(SDC_FILES),$(ROUTE_SETTINGS))
+
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/keys/global_route.key
+	$(TIME) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/8_global_route.log
+
+global-route: $(FLOW_BUILD)/8_global_route.odb
+
+# Detailed route
+$(FLOW_BUILD)/keys/detail_route.key: $(FLOW_BUILD)/8_global_route.odb FORCE
+	$(call stage_key,$< flow/detail_route.tcl flow/load.tcl,$(ROUTE_ITERATIONS))
+
+$(FLOW_BUILD)/9_detail_route.odb: $(FLOW_BUILD)/keys/detail_route.key
+	$(TIME) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/9_detail_route.log
+
+detail-route: $(FLOW_BUILD)/9_detail_route.odb
+
+# Final database, netlist, abstract, SPEF and SDC
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
+	$(call stage_key,$< flow/final.tcl flow/load.tcl $(SDC_FILES),)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/keys/final.key
+	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log
+
+# Layout streamed by the flow's KLayout script
+# The script finds the LEF files relative to the DEF's folder, so the DEF goes into the flow's results folder first.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	$(TIME) $(ORFS) do-gds 2>&1 | tee $(LOGS)/11_gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+# Supply feed points for sign-off's drop analysis
+# The committed file follows the outline, so it is written again whenever the grid moves.
+power-sources: $(FLOW_BUILD)/4_grid.odb
+	POWER_SOURCES=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 
 # Flow checks
 CHECKED ?= $(FLOW_BUILD)/5_global_place.odb
@@ -131,6 +188,22 @@ SIGNOFF_CONFIG ?= signoff/bokaro_ina.toml
 
 early: $(CHECKED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_global_place.odb
+
+# Whole sign-off from a clean checkout
+# It rebuilds every stage to the layout, then runs sign-off and the project's own checks. It takes hours, so it
+# runs outside continuous integration. Every step runs even if an earlier check fails, and the target fails at the
+# end if any did.
+SIGNOFF_FULL_OUT ?= build/signoff/full
+
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory clock-tree-report || status=1; \
+	$(MAKE) --no-print-directory stall-slack || status=1; \
+	exit $$status
 
 # Continuous integration
 # The checks run on the database that the first step placed, even if the sources change meanwhile.

@@ -40,11 +40,13 @@ hold them inactive during shift.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps. The chip's TopMetal2 grid
-feeds them where the two cross. The block's drop analysis assumes a feed at
-every crossing of the chip's TopMetal2 straps with the block's TopMetal1
-straps, with the chip's TopMetal2 straps at the pitch below. Static drop is
-held to 3% a rail inside the block, and the chip's own drop adds to it.
+The block's supply pins are its upright TopMetal1 straps, a VDD and VSS pair
+every 75.6 um. The chip's TopMetal2 grid must run east to west over the block
+and feed the straps where the two cross. The block's drop analysis assumes a
+feed at every such crossing, with the chip's straps at the pitch below, VSS on
+lines a whole pitch above the core's lower edge and VDD halfway between them.
+Static drop is held to 3% a rail inside the block, and the chip's own drop adds
+to it.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ held to 3% a rail inside the block, and the chip's own drop adds to it.
    * - Item
      - Value
    * - Chip TopMetal2 strap pitch over the block, each rail
-     - to be fixed with the first full layout pass
+     - 100 um or less
    * - Block static drop limit, each rail
      - 3%
 

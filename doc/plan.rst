@@ -494,3 +494,51 @@ VDD strap always crosses the 38.8 um VDD! band at each macro's pin edge. The
 turned ``u_chan_state`` has horizontal Metal4 bars, so the core's TopMetal1
 straps are offset to cross its VDD! band and join the bars by stacked vias.
 Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Scan
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq``), replaced in the netlist
+before the floorplan. The flow stitches eight chains after global placement,
+when every flop has a place. The 10,008 flops are shared out so that the chains
+differ by at most one flop (1,251 each). The flops of ``clk`` are cut into
+eight strips from west to east, and each strip is walked in ten columns,
+upward in one and downward in the next, so that a chain starts and ends near
+the south edge where the scan pins are. The ten columns come from the strip's
+size: a strip of about 280 um by 1,500 um with 1,250 flops gives the shortest
+walk with about nine columns.
+
+The 82 flops of ``s_axil_aclk`` lead chain 7, followed by a lockup latch
+(``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is low) before its ``clk``
+flops, so the chain can shift across the two trees whatever their skew. Each
+reset synchronizer's two stages are neighbours in a chain, with the first
+ahead of the second, so no chain ends on a first stage and the first stage's
+output reaches nothing that it did not reach before. ``scan_en`` drives every
+scan enable and the clock gates' test enables. ``test_mode`` only bypasses the
+reset synchronizers.
+
+Clock tree
+----------
+
+``clk`` and ``s_axil_aclk`` enter at the south edge. The tree builder puts the
+clock gates on a tree of their own from each port, and the registers on
+another, and balances the two. Leaf clusters hold at most eight sinks, the
+library's fanout limit, within 60 um, which is the spread of eight flops at
+this density. Buffers stand every 100 um along the trunks.
+
+Each clock gate is split by location before the tree is built. Its sinks are
+halved along the wider side of their box until each group holds at most 64
+sinks, and each group gets its own copy of the gate at its centre, with the
+same clock, enable and test enable. A single gate for a whole unit (2,596
+sinks in the FFT) would sit about 1.7 ns of subtree above its registers, which
+the enable paths cannot give up. The 16 gates of the RTL become 198 copies.
+
+The SRAM clock pins are taken off the clock before the tree is built, since
+the builder would put them on a tree of their own, balanced only coarsely
+against the registers. Afterwards each SRAM clock pin gets a leaf buffer of
+its own, a copy of the nearest register leaf on the same parent net, so the
+SRAMs are clocked at the registers' depth.
+
+The constraints are read again once the tree stands, so the port budgets count
+from the mean clock arrival at the registers, and setup and hold are repaired
+on the propagated clocks.

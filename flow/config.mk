@@ -30,6 +30,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 # Synthesis buffers go before the scan flops come in, so that the floorplan sees the netlist before any repair.
 export REMOVE_ABC_BUFFERS = 1
 export DFT_CHAINS = 8
+# Each chain takes an eighth of the core, about 280 um wide, in ten columns of about 125 flops.
+export SCAN_COLUMNS = 10
 
 # Floorplan
 export CORE_UTILIZATION = 56
@@ -53,6 +55,31 @@ export PLACE_REPAIR_TIMING = 1
 export SETUP_REPAIR_MARGIN = 0.0
 export SETUP_REPAIR_PASSES = 3
 
+# Clock tree
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_SINKS = 64
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUFFER_DISTANCE = 100
+export HOLD_REPAIR_MARGIN = 0.05
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.5
+export ROUTE_ADJUST_UPPER = 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 20
+export ROUTE_ITERATIONS = 64
+# Fill cells alone, since the decap cells' Metal1 breaks the kit's rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Drop analysis
+# The chip's TopMetal2 straps over the block, each rail, as the integration notes state
+export POWER_SOURCE_PITCH = 100
+
+# Layout
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)

@@ -9,6 +9,10 @@ if {$::env(TIMING_DRIVEN_PLACEMENT)} {
 }
 global_placement -density $::env(PLACE_DENSITY) {*}$options
 
+# Stitch the scan chains by location
+source flow/stitch.tcl
+global_connect
+
 # Legalize
 # Cells on rows let the checks judge halos and rails, and cost seconds.
 detailed_placement

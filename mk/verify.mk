@@ -26,6 +26,28 @@ unit-tests:
 four-state:
 	scripts/four_state_sim.sh $(FOUR_STATE_FILES)
 
+# Shift a pattern through every scan chain of the netlist in SCAN_SHIFT_NETLIST
+SCAN_SHIFT_NETLIST ?= $(FLOW_BUILD)/final.v
+
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift_sim.sh $(SCAN_SHIFT_NETLIST)
+
+# Report the clock tree and the stall register's slack on LAYOUT_DB, one session a corner
+# With LAYOUT_SPEF empty, the scripts estimate parasitics from placement.
+LAYOUT_DB ?= $(FLOW_BUILD)/final.odb
+LAYOUT_SPEF ?= $(FLOW_BUILD)/final.spef
+
+.PHONY: clock-tree-report stall-slack
+clock-tree-report stall-slack:
+	status=0; \
+	for corner in $(CORNERS); do \
+	  echo "Corner $$corner"; \
+	  CORNERS=$$corner LAYOUT_DB=$(LAYOUT_DB) LAYOUT_SPEF=$(LAYOUT_SPEF) \
+	    $(OPENROAD) scripts/$(subst -,_,$@).tcl || status=1; \
+	done; \
+	exit $$status
+
 # Run the testbench, coverage and mutants through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)

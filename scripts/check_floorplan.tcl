@@ -273,8 +273,69 @@ result [expr {$gates > 0 && ![llength $loose]}] "$gates clock gates with their t
   {[llength $loose] ? ", not [lindex $loose 0]" : ""}]"
 
 # Scan chains
-# A chain is stitched once its scan input drives a flop's scan data pin. Until then the settings must ask for the
-# chain count.
+# Each chain runs from scan_in through scan data pins, and the D pin of a lockup latch where the clock changes, to
+# scan_out. Chains are balanced, cover every scan flop once, and none ends on a reset synchronizer's first stage.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Nets behind buffers and delay cells that repair put on a net
+proc buffered_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      set output [[[$iterm getInst] findITerm X] getNet]
+      lappend found $output {*}[buffered_nets $output]
+    }
+  }
+  return $found
+}
+
+# Next link of a chain after a net: the instances whose scan data pin, or lockup latch D pin, it reaches
+proc scan_next {net} {
+  set next {}
+  foreach candidate [concat [list $net] [buffered_nets $net]] {
+    foreach iterm [$candidate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [[$iterm getInst] findITerm GATE_N] ne "NULL")} {
+        lappend next [$iterm getInst]
+        set net $candidate
+      }
+    }
+  }
+  return [list $next $net]
+}
+
+set first_stages {}
+foreach reset {rst_n s_axil_aresetn} {
+  foreach iterm [[[$block findBTerm $reset] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend first_stages [[$iterm getInst] getName]
+    }
+  }
+}
+result [expr {[llength $first_stages] == 2}] "two reset synchronizers found ([llength $first_stages])"
+
 set stitched 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
@@ -286,7 +347,53 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$stitched} {
+  set lengths {}
+  set chained 0
+  set faults {}
+  for {set chain 0} {$chain < $target_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set clock ""
+    set latched 0
+    set last ""
+    while {1} {
+      lassign [scan_next $net] next net
+      if {[llength $next] != 1} break
+      set inst [lindex $next 0]
+      if {[$inst findITerm GATE_N] ne "NULL"} {
+        set latched 1
+      } else {
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+        if {$clock ne "" && $port ne $clock && !$latched} {
+          lappend faults "chain $chain changes from $clock to $port at [$inst getName] without a lockup latch"
+        }
+        set clock $port
+        set latched 0
+        set last [$inst getName]
+        incr length
+      }
+      set net [[$inst findITerm Q] getNet]
+      if {$length > 100000} break
+    }
+    set ends [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach buffered [buffered_nets $net] {
+      lappend ends {*}[lmap bterm [$buffered getBTerms] { $bterm getName }]
+    }
+    if {"scan_out\[$chain\]" ni $ends} {
+      lappend faults "chain $chain stops after $length flops at [$net getName], not at scan_out\[$chain\]"
+    }
+    if {$last in $first_stages} {
+      lappend faults "chain $chain ends on the synchronizer stage $last"
+    }
+    lappend lengths $length
+    incr chained $length
+  }
   result [expr {$stitched == $target_chains}] "$stitched scan chains are stitched"
+  result [expr {![llength $faults]}] "scan chains run from scan_in to scan_out[expr \
+    {[llength $faults] ? ": [join [lrange $faults 0 2] {, }]" : ""}]"
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  result [expr {$spread <= 1}] "scan chains are balanced ([join $lengths { }] flops)"
+  result [expr {$chained == $flops}] "scan chains hold all $flops flops ($chained)"
 } else {
   puts "Scan chains are not stitched yet, so only the setting is checked"
 }

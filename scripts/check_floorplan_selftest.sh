@@ -92,6 +92,13 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set cut 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [incr cut] == 5000} {
+    [$inst findITerm SCD] disconnect
+    break
+  }
+}
 set die [$block getDieArea]
 set bpin [lindex [[$block findBTerm s_burst_tvalid] getBPins] 0]
 set shape [lindex [$bpin getBoxes] 0]
@@ -102,7 +109,8 @@ write_db $::env(FLOW_BUILD)/selftest/broken.odb
 EOF
 $openroad "$work/break.tcl" > "$work/break.log" 2>&1 || { cat "$work/break.log"; echo "0 passed, 1 failed"; exit 1; }
 for text in "FAIL u_burst_bank1.* is in MX" "FAIL .*signal pins on their edges and layers: s_burst_tvalid" \
-  "FAIL no cell lies in a halo" "FAIL .*clock gates with their test enable on scan_en"; do
+  "FAIL no cell lies in a halo" "FAIL .*clock gates with their test enable on scan_en" \
+  "FAIL scan chains run from scan_in to scan_out: chain . stops after"; do
   expect fail "$text" "floorplan check on a broken placement" \
     env CHECK_DB="$work/broken.odb" $openroad scripts/check_floorplan.tcl
 done

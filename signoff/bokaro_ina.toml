@@ -29,6 +29,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops by scan flops after synthesis and stitches the chains in layout, and the RTL ties scan_out low"
 
+# Scan ports in functional mode
+# The chains shift only in the shift mode, but the ports stand on the south edge and keep its 7.7 ns budget in
+# both modes, as the requirements give for that edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 7.7]
+output_ns = [0.0, 7.7]
+
 # Resets
 [[crossing]]
 scheme = "reset"

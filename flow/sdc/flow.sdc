@@ -12,3 +12,9 @@ unset_case_analysis [get_ports test_mode]
 # Both pins hold one value for a whole mode, so the flow does not time them as data and repair leaves their nets
 # alone. The paths behind them (scan in to scan in, reset bypass) stay timed.
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# Scan ports
+# scan_in and scan_out carry data only in shift, where the shift mode's constraints time them against the 40 ns
+# period. The flow gives them no outside delay, so that their wires to the south edge cost no functional repair.
+set_input_delay 0.0 -clock clk [get_ports {scan_in[*]}]
+set_output_delay 0.0 -clock clk [get_ports {scan_out[*]}]

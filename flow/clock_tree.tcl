@@ -1,0 +1,201 @@
+# Clock tree
+
+source flow/load.tcl
+open_stage 6_detail_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder would give the SRAMs a macro tree of their own, balanced only roughly against the registers.
+# They go back on the register tree's leaves once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+    puts "[$inst getName]/$pin taken off [[$iterm getNet] getName]"
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off: [expr {[llength $sram_clock_pins] / 2}]"
+
+# Split each clock gate's sinks by location
+# A gate that fed its whole unit would sit a deep subtree above registers spread over the core, so its enable
+# would have to arrive well ahead of theirs. Each group of at most CLOCK_GATE_SINKS sinks gets its own copy of the
+# gate at its centre, with the same clock, enable and test enable.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set groups [split_sinks $sinks $::env(CLOCK_GATE_SINKS)]
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group { lindex $sink 0 }]
+    set ys [lmap sink $group { lindex $sink 1 }]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+      set net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr index
+  }
+  puts "[$gate getName]: [llength $sinks] sinks in [llength $groups] groups"
+}
+global_connect
+
+# Repair the enable nets that the copies widened
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Build the tree
+# Leaf clusters hold at most eight sinks, the library's fanout limit, within about 60 um, which is the spread of
+# eight flops at this density. Buffers stand every 100 um along the trunk from the south clock pins.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -balance_levels \
+  -repair_clock_nets
+
+# Give each SRAM clock pin a leaf buffer of its own
+# The tree builder splits each clock into a tree for the clock gates and one for the registers. The new buffer
+# copies the nearest register leaf of the same clock and shares its parent net, so the SRAM is clocked at the
+# registers' depth.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set leaf 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    dict lappend leaves [tree_root [[$inst findITerm X] getNet]] $inst
+  }
+}
+
+set index 0
+foreach {iterm root} $sram_clock_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach leaf [dict get $leaves $root] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  set loads [expr {[llength [$parent getITerms]] - 1}]
+  puts [format "%s/%s on %s beside %s (%.0f um), %d loads on %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}] \
+    $loads [$parent getName]]
+  if {$loads > $::env(CTS_CLUSTER_SIZE)} {
+    error "[$parent getName] drives $loads loads"
+  }
+  incr index
+}
+
+# Legalize the tree buffers
+estimate_parasitics -placement
+detailed_placement
+
+# Read the constraints again on the built tree
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Timing after the tree
+estimate_parasitics -placement
+set report $::env(FLOW_BUILD)/reports/7_clock_tree.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_clock_skew >> $report
+report_checks -path_delay max -corner slow -format full_clock_expanded >> $report
+report_checks -path_delay min -corner fast -format full_clock_expanded >> $report
+puts [exec head -3 $report]
+
+save_stage 7_clock_tree

@@ -1,0 +1,40 @@
+# Final database and views
+
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage 9_detail_route
+set build $::env(FLOW_BUILD)
+
+# Connect every cell that the flow added
+global_connect
+save_stage final
+
+# Write the views
+# Fill cells have no timing view, so the netlist leaves them out.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {![$master isBlock] && [llength [get_lib_cells -quiet [$master getName]]] == 0} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_def $build/final.def
+write_verilog $build/final.v -remove_cells $physical_only
+write_abstract_lef $build/final.lef
+write_sdc $build/final.sdc
+
+# Extract and time
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
+read_spef $build/final.spef
+set report $build/reports/10_final.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -corner slow -format full_clock_expanded >> $report
+report_checks -path_delay min -corner fast -format full_clock_expanded >> $report
+puts [exec head -3 $report]

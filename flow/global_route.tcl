@@ -1,0 +1,56 @@
+# Global route
+
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage 7_clock_tree
+
+# Routing resources
+# Metal2 carries most of the pin access and Metal3 the short hops above it, so they give up the most capacity.
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+set report_folder $::env(FLOW_BUILD)/reports
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_folder/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_folder/8_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_folder/8_congestion_repair_timing.rpt
+
+# Repair antennas
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas -report_file $report_folder/8_antennas.txt
+check_placement -verbose
+
+# Fill the rows
+# Fill goes in before detailed routing, and without decap cells, whose Metal1 breaks the kit's rules.
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Timing on routed wires
+estimate_parasitics -global_routing
+set report $report_folder/8_global_route.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -corner slow -format full_clock_expanded >> $report
+report_checks -path_delay min -corner fast -format full_clock_expanded >> $report
+puts [exec head -3 $report]
+
+save_stage 8_global_route
