@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/sram_1p.sv",
     "rtl/sram_2p.sv",
+    "rtl/booth.sv",
     "rtl/remodulator.sv",
     "rtl/tracker_compressor.sv",
     "rtl/tracker.sv",

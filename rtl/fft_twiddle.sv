@@ -7,18 +7,9 @@ module fft_twiddle (
   output logic [31:0] out_sample
 );
 
-  localparam logic [30:0] PRODUCT_CONSTANT = 31'd8192 - 31'd2 * 31'd1431633920;
+  import booth::*;
 
-  // Radix-4 Booth digit as {negative, two, one}
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    case (bits)
-      3'b001, 3'b010: return 3'b001;
-      3'b011:         return 3'b010;
-      3'b100:         return 3'b110;
-      3'b101, 3'b110: return 3'b101;
-      default:        return 3'b000;
-    endcase
-  endfunction
+  localparam logic [30:0] PRODUCT_CONSTANT = 31'd8192 - 31'd2 * 31'd1431633920;
 
   function automatic logic [7:0][2:0] booth_digits(input logic [15:0] value);
     logic [16:0] bits;
@@ -26,21 +17,6 @@ module fft_twiddle (
     bits = {value, 1'b0};
     for (int k = 0; k < 8; k++)
       booth_digits[k] = booth_digit(bits[2*k +: 3]);
-  endfunction
-
-  function automatic logic [7:0][2:0] negate_digits(input logic [7:0][2:0] digits);
-    for (int k = 0; k < 8; k++)
-      negate_digits[k] = {~digits[k][2], digits[k][1:0]};
-  endfunction
-
-  // Partial product with its sign bit inverted
-  function automatic logic [16:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit);
-    logic [16:0] magnitude;
-    logic [16:0] product;
-
-    magnitude = digit[0] ? {multiplicand[15], multiplicand} : digit[1] ? {multiplicand, 1'b0} : 17'd0;
-    product = magnitude ^ {17{digit[2]}};
-    return {~product[16], product[15:0]};
   endfunction
 
   // Rows of one part of a complex product, a * x + b * y + 2^13, with the inverted sign bits taken

@@ -15,34 +15,11 @@ module tracker (
   output logic [31:0] gain
 );
 
+  import booth::*;
+
   // Take back the inverted sign bits of the Booth rows, and add the rounding term 2^13 - 1 for the error
   localparam logic [32:0] ERROR_CONSTANT = 33'd8191 - 33'd2863267840 - 33'd536870912;
   localparam logic [31:0] GAIN_CONSTANT  = 32'd0 - 32'd2 * (32'd65536 + 32'd262144 + 32'd1048576);
-
-  // Radix-4 Booth digit as {negative, two, one}
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    case (bits)
-      3'b001, 3'b010: return 3'b001;
-      3'b011:         return 3'b010;
-      3'b100:         return 3'b110;
-      3'b101, 3'b110: return 3'b101;
-      default:        return 3'b000;
-    endcase
-  endfunction
-
-  // Partial product with its sign bit inverted
-  function automatic logic [16:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit);
-    logic [16:0] magnitude;
-    logic [16:0] product;
-
-    magnitude = digit[0] ? {multiplicand[15], multiplicand} : digit[1] ? {multiplicand, 1'b0} : 17'd0;
-    product = magnitude ^ {17{digit[2]}};
-    return {~product[16], product[15:0]};
-  endfunction
-
-  function automatic logic [2:0] negate_digit(input logic [2:0] digit);
-    return {~digit[2], digit[1:0]};
-  endfunction
 
   function automatic logic [15:0] saturate_candidate(input logic [18:0] value);
     if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111)

@@ -42,6 +42,27 @@ module welch (
   output logic [31:0] power_write_data
 );
 
+  import booth::*;
+
+  // Take back the inverted sign bits of the Booth rows
+  localparam logic [30:0] WINDOW_CONSTANT = 31'd0 - 31'd1431633920;
+
+  // Rows of value * weight
+  function automatic logic [8:0][30:0] window_rows(input logic [15:0] value, input logic [7:0][2:0] digits);
+    logic [8:0][30:0] rows;
+
+    for (int k = 0; k < 8; k++)
+      rows[k] = 31'(booth_row(value, digits[k])) << (2 * k);
+
+    // Place each digit's increment below the next row
+    for (int k = 1; k < 8; k++)
+      rows[k][2*k-2] = digits[k-1][2];
+
+    rows[8] = WINDOW_CONSTANT;
+    rows[8][14] = digits[7][2];
+    return rows;
+  endfunction
+
   logic        gated_clk;
   logic        active;
   logic [1:0]  page;
@@ -57,9 +78,16 @@ module welch (
   logic        window_valid;
   logic [31:0] error_data;
   logic [14:0] weight;
-  logic [14:0] weight_delayed;
-  logic signed [30:0] windowed_i;
-  logic signed [30:0] windowed_q;
+  logic [16:0] weight_bits;
+  logic [7:0][2:0] weight_digits;
+  logic [8:0][30:0] window_i_rows;
+  logic [8:0][30:0] window_q_rows;
+  logic [30:0] window_i_sum;
+  logic [30:0] window_i_carry;
+  logic [30:0] window_q_sum;
+  logic [30:0] window_q_carry;
+  logic [30:0] windowed_i;
+  logic [30:0] windowed_q;
   logic        beat;
   logic [5:0]  beat_count;
   logic [3:0]  output_segment;
@@ -167,7 +195,8 @@ module welch (
     read_index <= issue_index;
     wait_index <= read_index;
     data_index <= wait_index;
-    weight_delayed <= weight;
+    for (int k = 0; k < 8; k++)
+      weight_digits[k] <= booth_digit(weight_bits[2*k +: 3]);
     error_data <= error_read_data;
   end
 
@@ -176,9 +205,33 @@ module welch (
     .weight (weight)
   );
 
+  // Encode the weight a cycle ahead of the multiply
+  assign weight_bits = {1'b0, weight, 1'b0};
+
   // apply the window
-  assign windowed_i = $signed(error_data[15:0]) * $signed({1'b0, weight_delayed});
-  assign windowed_q = $signed(error_data[31:16]) * $signed({1'b0, weight_delayed});
+  assign window_i_rows = window_rows(error_data[15:0], weight_digits);
+  assign window_q_rows = window_rows(error_data[31:16], weight_digits);
+
+  tracker_compressor #(
+    .ROWS  (9),
+    .WIDTH (31)
+  ) u_window_i_tree (
+    .rows  (window_i_rows),
+    .sum   (window_i_sum),
+    .carry (window_i_carry)
+  );
+
+  tracker_compressor #(
+    .ROWS  (9),
+    .WIDTH (31)
+  ) u_window_q_tree (
+    .rows  (window_q_rows),
+    .sum   (window_q_sum),
+    .carry (window_q_carry)
+  );
+
+  assign windowed_i = window_i_sum + window_i_carry;
+  assign windowed_q = window_q_sum + window_q_carry;
 
   always_ff @(posedge gated_clk) begin
     sample <= {windowed_q[30:15], windowed_i[30:15]};

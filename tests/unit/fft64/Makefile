@@ -2,7 +2,7 @@
 
 MODULE := fft64
 
-SOURCES = $(ROOT)/rtl/fft64.sv $(ROOT)/rtl/fft_butterfly.sv $(ROOT)/rtl/fft_twiddle.sv $(ROOT)/rtl/tracker_compressor.sv $(CLOCK_GATE)
+SOURCES = $(ROOT)/rtl/booth.sv $(ROOT)/rtl/fft64.sv $(ROOT)/rtl/fft_butterfly.sv $(ROOT)/rtl/fft_twiddle.sv $(ROOT)/rtl/tracker_compressor.sv $(CLOCK_GATE)
 
 RUNS = stall30 stall0 stall70 burst
 

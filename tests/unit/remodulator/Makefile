@@ -2,7 +2,7 @@
 
 MODULE := remodulator
 
-SOURCES = $(ROOT)/rtl/remodulator.sv $(ROOT)/rtl/tracker_compressor.sv $(CLOCK_GATE)
+SOURCES = $(ROOT)/rtl/booth.sv $(ROOT)/rtl/remodulator.sv $(ROOT)/rtl/tracker_compressor.sv $(CLOCK_GATE)
 
 RUNS = stall30 stall0 stall70
 

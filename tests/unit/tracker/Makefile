@@ -2,7 +2,7 @@
 
 MODULE := tracker
 
-SOURCES = $(ROOT)/rtl/tracker.sv $(ROOT)/rtl/tracker_compressor.sv $(CLOCK_GATE)
+SOURCES = $(ROOT)/rtl/booth.sv $(ROOT)/rtl/tracker.sv $(ROOT)/rtl/tracker_compressor.sv $(CLOCK_GATE)
 
 RUNS = stall30 stall0 stall70
 
