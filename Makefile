@@ -126,7 +126,7 @@ $(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/keys/clock_tree.key
 clock-tree: $(FLOW_BUILD)/7_clock_tree.odb
 
 # Global route
-ROUTE_SETTINGS = $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_CELL) $(ANTENNA_MARGIN) \
+ROUTE_SETTINGS = $(ROUTE_REPAIR_MARGIN) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_CELL) $(ANTENNA_MARGIN) \
 	$(FILL_CELLS) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(HOLD_REPAIR_MARGIN)
 
 $(FLOW_BUILD)/keys/global_route.key: $(FLOW_BUILD)/7_clock_tree.odb FORCE
@@ -139,7 +139,8 @@ global-route: $(FLOW_BUILD)/8_global_route.odb
 
 # Detailed route
 $(FLOW_BUILD)/keys/detail_route.key: $(FLOW_BUILD)/8_global_route.odb FORCE
-	$(call stage_key,$< flow/detail_route.tcl flow/load.tcl,$(ROUTE_ITERATIONS))
+	$(call stage_key,$< flow/detail_route.tcl flow/load.tcl,$(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) \
+	  $(ANTENNA_MARGIN) $(FILL_CELLS))
 
 $(FLOW_BUILD)/9_detail_route.odb: $(FLOW_BUILD)/keys/detail_route.key
 	$(TIME) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/9_detail_route.log

@@ -500,11 +500,14 @@ Scan
 
 Every flop is a scan flop (``sg13g2_sdfrbpq``), replaced in the netlist
 before the floorplan. The flow stitches eight chains after global placement,
-when every flop has a place. The 10,008 flops are shared out so that the chains
-differ by at most one flop (1,251 each). The flops of ``clk`` are cut into
-eight strips from west to east, and each strip is walked in ten columns,
-upward in one and downward in the next, so that a chain starts and ends near
-the south edge where the scan pins are. The ten columns come from the strip's
+when every flop has a place. The flops are shared out so that the chains differ
+by at most one flop (1,251 or 1,252 each). Each chain starts and ends on the
+free flop nearest its scan pins, because the scan ports keep the south edge's
+7.7 ns budget in functional mode, which leaves under a nanosecond between a
+pin and its flop. The last flop of a chain has a reset, so no scan output is
+unknown after reset. The other flops of ``clk`` are cut into eight strips from
+west to east, and each strip is walked in ten columns, upward in one and
+downward in the next. The ten columns come from the strip's
 size: a strip of about 280 um by 1,500 um with 1,250 flops gives the shortest
 walk with about nine columns.
 
@@ -524,7 +527,16 @@ Clock tree
 clock gates on a tree of their own from each port, and the registers on
 another, and balances the two. Leaf clusters hold at most eight sinks, the
 library's fanout limit, within 60 um, which is the spread of eight flops at
-this density. Buffers stand every 100 um along the trunks.
+this density. Buffers stand every 200 um along the trunks. At 100 um the
+trunk buffers drove little more than their next neighbour, and the ``clk``
+tree was 2.71 ns deep on average at the slow corner. Any tree net that the
+builder leaves with more than eight loads is split by location behind copies
+of its driver.
+
+The tree builder balances each clock alone, but the two clocks are timed as
+synchronous and reach the ports within 100 ps of each other. Buffers between
+the ``s_axil_aclk`` port and its tree therefore bring its mean insertion delay
+up to that of ``clk`` at the slow corner.
 
 Each clock gate is split by location before the tree is built. Its sinks are
 halved along the wider side of their box until each group holds at most 64
@@ -541,4 +553,11 @@ SRAMs are clocked at the registers' depth.
 
 The constraints are read again once the tree stands, so the port budgets count
 from the mean clock arrival at the registers, and setup and hold are repaired
-on the propagated clocks.
+on the propagated clocks at the slow, fast and typical corners. The SRAM data
+pins need 0.36, 0.55 and 0.91 ns of hold at the fast, typical and slow
+corners, so hold is repaired with a 0.1 ns margin.
+
+The tree must keep the skew of ``clk`` over all register and SRAM clock pins
+within 0.5 ns and its insertion delay within 3.0 ns at the slow corner, which
+``make clock-tree-report`` checks. Half a nanosecond is what the tracker loop
+and the SRAM read paths can give up.

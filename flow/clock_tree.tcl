@@ -90,7 +90,8 @@ detailed_placement
 
 # Build the tree
 # Leaf clusters hold at most eight sinks, the library's fanout limit, within about 60 um, which is the spread of
-# eight flops at this density. Buffers stand every 100 um along the trunk from the south clock pins.
+# eight flops at this density. Buffers stand every 200 um along the trunks from the south clock pins, since at
+# 100 um the trunk buffers drove little more than their next neighbour and added levels without need.
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
@@ -103,8 +104,8 @@ clock_tree_synthesis \
 
 # Give each SRAM clock pin a leaf buffer of its own
 # The tree builder splits each clock into a tree for the clock gates and one for the registers. The new buffer
-# copies the nearest register leaf of the same clock and shares its parent net, so the SRAM is clocked at the
-# registers' depth.
+# copies the nearest register leaf of the same clock whose parent net has room under the fanout limit, and shares
+# that parent, so the SRAM is clocked at the registers' depth.
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -124,12 +125,17 @@ set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set leaf 1
+  set registers 0
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkbuf* [[$iterm getInst] getName]]} {
       set leaf 0
     }
+    if {[[$iterm getInst] findITerm SCD] ne "NULL"} {
+      incr registers
+    }
   }
-  if {$leaf} {
+  if {$leaf && $registers} {
     dict lappend leaves [tree_root [[$inst findITerm X] getNet]] $inst
   }
 }
@@ -141,12 +147,17 @@ foreach {iterm root} $sram_clock_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   foreach leaf [dict get $leaves $root] {
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $distance
     }
+  }
+  if {$nearest eq ""} {
+    error "No register leaf of $root has room beside it for [[$iterm getInst] getName]"
   }
   set parent [[$nearest findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
@@ -166,6 +177,88 @@ foreach {iterm root} $sram_clock_pins {
   }
   incr index
 }
+
+# Split tree nets over the fanout limit
+# The builder can leave a subtree root driving more than eight buffers. Its loads are split by location into
+# groups of eight at most, each behind a copy of the driving buffer.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+  foreach group [split_sinks $loads $::env(CTS_CLUSTER_SIZE)] {
+    set xs [lmap load $group { lindex $load 0 }]
+    set ys [lmap load $group { lindex $load 1 }]
+    set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$split"]
+    set branch [odb::dbNet_create $block "clknet_split_$split"]
+    $branch setSigType CLOCK
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr split
+  }
+  puts "[$net getName]: [llength $loads] loads split behind [llength [split_sinks $loads $::env(CTS_CLUSTER_SIZE)]] buffers"
+}
+global_connect
+
+# Match the s_axil_aclk tree to the clk tree
+# The tree builder balances each clock alone, but every path between the two clocks is timed as synchronous and
+# the chip delivers them within 100 ps at the ports. Buffers of the tree's own kind go between the s_axil_aclk port
+# and its tree until its mean insertion delay at the slow corner reaches that of clk.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_latency {clock} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    lappend values [dict get $corners slow]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc add_port_buffer {port index} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "clkbuf_balance_$index"]
+  set net [odb::dbNet_create $block "clknet_balance_$index"]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin]}]
+  $buffer setPlacementStatus PLACED
+}
+
+set target [mean_latency clk]
+set start [mean_latency s_axil_aclk]
+add_port_buffer s_axil_aclk 0
+estimate_parasitics -placement
+set stage [expr {[mean_latency s_axil_aclk] - $start}]
+set count [expr {max(0, round(($target - $start) / $stage) - 1)}]
+for {set index 1} {$index <= $count} {incr index} {
+  add_port_buffer s_axil_aclk $index
+}
+estimate_parasitics -placement
+puts [format "s_axil_aclk mean insertion delay %.2f ns with %d buffers, clk %.2f ns" \
+  [expr {[mean_latency s_axil_aclk] * 1e9}] [expr {$count + 1}] [expr {$target * 1e9}]]
 
 # Legalize the tree buffers
 estimate_parasitics -placement

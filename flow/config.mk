@@ -10,7 +10,7 @@ export SYNTH_HDL_FRONTEND = slang
 # Corners and SRAM views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-export CORNERS = slow fast
+export CORNERS = slow fast typ
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
@@ -62,8 +62,8 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUFFER_DISTANCE = 100
-export HOLD_REPAIR_MARGIN = 0.05
+export CTS_BUFFER_DISTANCE = 200
+export HOLD_REPAIR_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
@@ -71,9 +71,11 @@ export MAX_ROUTING_LAYER = Metal5
 export ROUTE_ADJUST_METAL2 = 0.65
 export ROUTE_ADJUST_METAL3 = 0.5
 export ROUTE_ADJUST_UPPER = 0.15
+export ROUTE_REPAIR_MARGIN = 20
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 20
 export ROUTE_ITERATIONS = 64
+export ANTENNA_ROUNDS = 3
 # Fill cells alone, since the decap cells' Metal1 breaks the kit's rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

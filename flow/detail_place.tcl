@@ -3,6 +3,10 @@
 source flow/load.tcl
 open_stage 5_global_place
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so the outside load and driver see one known cell.
+buffer_ports
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

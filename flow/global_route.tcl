@@ -20,7 +20,8 @@ report_worst_slack -min
 report_tns
 
 # Repair on routed wires
-repair_design
+# The margins leave room for the detailed routes, which came out longer than the global ones on a few SRAM pins.
+repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_folder/8_congestion_repair_design.rpt

@@ -108,15 +108,71 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
 }
 
+# Take the flops nearest the scan pins as chain ends
+# In functional mode the scan ports keep the south edge's 7.7 ns budget, which leaves under a nanosecond between a
+# pin and its chain, so each chain starts and ends on the free single flop nearest its pins. The last chain starts
+# on an s_axil_aclk flop, since those lead it. A chain ends on a flop with a reset, so that no scan output is
+# unknown after reset.
+proc pin_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tiehi* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc take_nearest {list_name pin {reset_only 0}} {
+  upvar $list_name units
+  lassign [pin_center $pin] x y
+  set best -1
+  set index 0
+  foreach unit $units {
+    set single [expr {[llength [lindex $unit 2]] == 1}]
+    if {$single && (!$reset_only || [has_reset [lindex $unit 2 0]])} {
+      set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  set unit [lindex $units $best]
+  set units [lreplace $units $best $best]
+  return [lindex $unit 2 0]
+}
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain == $chain_count - 1} {
+    lappend heads [take_nearest axi_units "scan_in\[$chain\]"]
+  } else {
+    lappend heads [take_nearest core_units "scan_in\[$chain\]"]
+  }
+  lappend tails [take_nearest core_units "scan_out\[$chain\]" 1]
+}
+
 # Split the core flops into strips from west to east
-# The last chain takes the s_axil_aclk flops first, so it gets fewer core flops.
+# The last chain takes the s_axil_aclk flops first, so it gets fewer core flops, and every chain leaves room for
+# its two ends.
 set axi_flops [llength [dict get $flops s_axil_aclk]]
 set strips {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set want [lindex $lengths $chain]
+  set want [expr {[lindex $lengths $chain] - 2}]
   if {$chain == $chain_count - 1} {
-    set want [expr {$want - $axi_flops}]
+    set want [expr {[lindex $lengths $chain] - 1 - $axi_flops}]
   }
   set strip {}
   set taken 0
@@ -164,7 +220,7 @@ proc lockup_latch {chain launch} {
   $latch setPlacementStatus PLACED
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
   attach $tie L_HI $tie_net
   attach $latch RESET_B $tie_net
   attach $latch D [output_net $launch]
@@ -178,10 +234,12 @@ set report [open $::env(FLOW_BUILD)/reports/scan_chains.txt w]
 puts $report "chain position instance clock x_um y_um"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set cells {}
+  set core_cells [concat [serpentine [lindex $strips $chain] $columns] [list [lindex $tails $chain]]]
   if {$chain == $chain_count - 1} {
-    set cells [serpentine $axi_units 2]
+    set cells [concat [list [lindex $heads $chain]] [serpentine $axi_units 2]]
+  } else {
+    set core_cells [concat [list [lindex $heads $chain]] $core_cells]
   }
-  set core_cells [serpentine [lindex $strips $chain] $columns]
 
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set position 0

@@ -41,22 +41,21 @@ LAYOUT_SPEF ?= $(FLOW_BUILD)/final.spef
 .PHONY: clock-tree-report stall-slack
 clock-tree-report stall-slack:
 	status=0; \
-	for corner in $(CORNERS); do \
+	for corner in slow fast; do \
 	  echo "Corner $$corner"; \
 	  CORNERS=$$corner LAYOUT_DB=$(LAYOUT_DB) LAYOUT_SPEF=$(LAYOUT_SPEF) \
 	    $(OPENROAD) scripts/$(subst -,_,$@).tcl || status=1; \
 	done; \
 	exit $$status
 
-# Run the testbench, coverage and mutants through sign-off
+# Run the testbench, mutants and coverage through sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)
 
 # Everything that continuous integration runs
 ci: model-test bench ci-flow check-floorplan-selftest
 
-# Draw the layout picture of the placed design
+# Draw the layout picture of the final database
 .PHONY: image
-image: $(FLOW_BUILD)/6_detail_place.odb
-	IMAGE_DB=$< IMAGE_DEF=$(FLOW_BUILD)/image.def openroad -exit -no_init scripts/layout_image.tcl
-	IMAGE_DEF=$(FLOW_BUILD)/image.def IMAGE_PNG=runs/placement.png $(PYTHON_EXE) scripts/layout_image.py
+image: $(FLOW_BUILD)/final.odb
+	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_PNG=runs/layout.png $(PYTHON_EXE) scripts/layout_image.py

@@ -54,8 +54,17 @@ if {[llength $output] != 1} {
 puts "Stall register [lindex $found 0] ([get_property $register ref_name])"
 
 # List the endpoints in its fanout
-set fanout [get_fanout -from $output -endpoints_only -flat -trace_arcs all]
-puts "[llength $fanout] endpoints in the fanout"
+# Antenna diodes hang on the nets as loads without a timing check, so they are counted apart.
+set fanout {}
+set diodes 0
+foreach pin [get_fanout -from $output -endpoints_only -flat -trace_arcs all] {
+  if {[string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr diodes
+  } else {
+    lappend fanout $pin
+  }
+}
+puts "[llength $fanout] endpoints in the fanout, besides $diodes antenna diodes"
 if {![llength $fanout]} {
   fail "the stall register drives no endpoint"
 }

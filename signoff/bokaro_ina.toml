@@ -1,7 +1,11 @@
 # Bokaro-INA sign-off configuration
 
-include = "signoff/bokaro_ina.limits.toml"
+include = ["signoff/bokaro_ina.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# Run time
+# The flat layout has over 100,000 cells, so every tool gets three times its usual time.
+patience = 3
 
 # SRAM macros from the kit
 [[macro]]
@@ -37,6 +41,26 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 7.7]
 output_ns = [0.0, 7.7]
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch between the s_axil_aclk and clk parts of a scan chain, added by the flow"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb",
+         "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]",
+         "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+         "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+         "s_axil_wdata[31]"]
+reason = "only the word address is decoded, the write strobes are ignored, and no writable register is wider than 16 bits"
 
 # Resets
 [[crossing]]

@@ -28,8 +28,9 @@ set_load 0.020 [all_outputs]
 
 # Reset pins
 # rst_n and s_axil_aresetn are asynchronous at the pins and are released through two-flop synchronizers, so they
-# get no input delay. The bound keeps the pin-to-synchronizer wire, and the bypass in test mode, within one core
-# cycle, and the hold check is removed because an asynchronous input has no hold relation to the clock.
+# get no input delay. The bound keeps the pin-to-synchronizer wire, and the bypass in test mode, within one cycle
+# of the mode's core clock, and the hold check is removed because an asynchronous input has no hold relation to
+# the clock. In shift the tester holds both pins, so the bypass paths get the 40 ns shift period.
 set reset_ports [get_ports {rst_n s_axil_aresetn}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_ports
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
