@@ -45,7 +45,7 @@ endef
 
 # Synthesis
 SYNTH_SETTINGS = $(RTL_FILES) $(LIB_FILES) $(SYNTH_HDL_FRONTEND) $(ABC_AREA) $(SYNTH_ARGS) $(ABC_CLOCK_PERIOD_IN_PS) \
-	$(DONT_USE_CELLS)
+	$(sort $(DONT_USE_CELLS))
 
 $(FLOW_BUILD)/keys/synth.key: FORCE
 	$(call stage_key,$(RTL_FILES) $(SDC_FILES),$(SYNTH_SETTINGS))
@@ -192,11 +192,12 @@ early: $(CHECKED)
 
 # Whole sign-off from a clean checkout
 # It rebuilds every stage to the layout, then runs sign-off and the project's own checks. It takes hours, so it
-# runs outside continuous integration. Every step runs even if an earlier check fails, and the target fails at the
-# end if any did.
+# runs outside continuous integration. The feed points for the drop analysis are written again first, since they
+# follow the outline. Every check runs even if an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_FULL_OUT ?= build/signoff/full
 
 signoff: gds
+	$(MAKE) --no-print-directory power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

@@ -60,8 +60,22 @@ the sign-off configuration of the next commit):
                       listed under [[allow]] since (passes with them)
 
 The checks marked "pass" passed, and failed only because their pending rows
-were still in place. DRC and gate-level simulation had not finished when this
-record was written.
+were still in place. Gate-level simulation, run apart on the same files,
+passed on the synthesized and the final netlist, and so did the SRAM macro
+checks. DRC had not finished when this record was written.
+
+The project's own checks on the same database:
+
+- ``make scan-shift``: passes, every chain of 1,251 flops shifts 2,502 bits
+  back unchanged (876 s);
+- ``make stall-slack``: 361 endpoints, setup -0.022 ns at slow
+  (``u_chan_power`` A_MEN), hold +0.36 ns at fast;
+- ``make clock-tree-report``: ``clk`` skew 0.87 ns and insertion delay 1.90
+  to 2.77 ns at slow, against limits of 0.5 and 3.0 ns;
+- ``make four-state`` on the final netlist: fails with 2,394 unknown
+  output bits over 400 cycles after reset. The 20 that it prints are all scan
+  outputs, whose chains ended on flops without a reset, and the rest were not
+  printed.
 
 Causes and fixes
 ----------------

@@ -50,12 +50,29 @@ first pass, clock tree             -1.08        -26.2       0.05
 first pass, global route           -1.41        -42.1       -0.09
 2a4f708, clock tree                -1.60        -45.1       0.04
 2a4f708, global route              -1.69        -48.9       0.04
+2a4f708, all fixes, clock tree     -1.66        n/a         0.10
+2a4f708, all fixes, global route   -2.01        -67.0       0.09
 =================================  ===========  ==========  =========
 
-The hold buffers at the tree fell from 1,015 to 686 with the two clocks
-balanced. Setup at the tree is worse than in the first pass because the
+The first two rows of the commit 2a4f708 carry the fixes up to the clock
+balancing and the hold corners; the last two carry all of them. The hold
+buffers at the tree fell from 1,015 to 686 with the two clocks balanced, and
+rose to 1,286 (and 335 more at global route) with three corners and the 0.1 ns
+margin, which cleared hold at every corner in the flow. Setup at the tree is worse than in the first pass because the
 placement differs: the tracker's cycle two is -1.60 ns against -1.08, and
 ``u_tracker.error`` to the impulse detector reached -1.20 ns with 0.43 ns of
-clock skew between the tracker's and the detector's gated trees. These runs
-were stopped at global route, since the tracker loop still needs an RTL change
-before a routed pass can close.
+clock skew between the tracker's and the detector's gated trees. With all fixes the worst groups at global route were:
+
+.. code-block:: text
+
+   -2.01  u_tracker.down_q -> u_tracker.gain_i
+   -1.56  u_tracker.error -> u_impulse_detector.part_cross
+   -1.53  u_tracker.down_q -> u_tracker.gain_q
+   -0.91  u_tracker.error -> u_impulse_detector.part_high
+   -0.83  u_spectrum_engine.u_welch -> u_spectrum_engine.u_welch
+   -0.42  u_spectrum_engine.u_fft -> u_spectrum_engine.u_fft
+
+No path from the stall or a scan port is among them, and no net is over
+Liberty's slew, capacitance or fanout limits in the flow's own report. These
+runs were stopped at global route, since the tracker loop still needs an RTL
+change before a routed pass can close.

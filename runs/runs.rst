@@ -27,6 +27,8 @@ RTL 2c0bf5b, flow 5549602     final, GDS      -0.81     -54.5     -0.27      0  
 tracker restructure trial     detailed place  -2.03     n/a       -0.58      n/a       n/a  n/a              flow_fixes.rst
 RTL 2a4f708, flow fixes       clock tree      -1.60     -45.1     0.04       n/a       n/a  n/a              flow_fixes.rst
 RTL 2a4f708, flow fixes       global route    -1.69     -48.9     0.04       0         n/a  n/a              flow_fixes.rst
+RTL 2a4f708, all fixes        clock tree      -1.66     n/a       0.10       n/a       n/a  n/a              flow_fixes.rst
+RTL 2a4f708, all fixes        global route    -2.01     -67.0     0.09       0         n/a  n/a              flow_fixes.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The global placement rows are before any repair, so their slack is dominated by unbuffered high-fanout nets. The
