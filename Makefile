@@ -199,7 +199,7 @@ SIGNOFF_FULL_OUT ?= build/signoff/full
 signoff: gds
 	$(MAKE) --no-print-directory power-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_FULL_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

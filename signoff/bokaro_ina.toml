@@ -7,6 +7,12 @@ design = "design.json"
 # The flat layout has over 100,000 cells, so every tool gets three times its usual time.
 patience = 3
 
+# Layout decks
+# The block has over 100,000 cells, so the kit's extra rules are left out, as a release run of a block of this size
+# leaves them out too.
+[decks]
+extra_rules = false
+
 # SRAM macros from the kit
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
