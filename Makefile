@@ -31,7 +31,7 @@ ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES = $(wildcard flow/sdc/*.sdc)
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: FORCE synth scan floorplan grid global-place detail-place place clock-tree global-route detail-route final gds power-sources signoff ci-flow check-flow check-floorplan \
+.PHONY: FORCE synth scan floorplan grid global-place detail-place place clock-tree global-route detail-route final gds views power-sources signoff ci-flow check-flow check-floorplan \
 	check-floorplan-selftest early clean-flow run-tcl
 
 # Stage keys
@@ -165,6 +165,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
+# Liberty view and timing report of each corner for the chip top
+views: $(FLOW_BUILD)/final.odb
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$$corner.log || exit 1; \
+	done
+
 # Supply feed points for sign-off's drop analysis
 # The committed file follows the outline, so it is written again whenever the grid moves.
 power-sources: $(FLOW_BUILD)/4_grid.odb
@@ -200,6 +206,7 @@ signoff: gds
 	$(MAKE) --no-print-directory power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_FULL_OUT) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_FILES=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -273,6 +273,36 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Give each SRAM input a net of its own
+# The macros need up to 0.91 ns of hold at their inputs at the slow corner. Where a macro pin shares its net with
+# logic, such as the error word that feeds both error banks and the impulse detector, hold repair would delay the
+# logic too, so the pin gets a buffer beside it first and takes the hold delay alone.
+set isolated 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne "" && [string match "*tie*" [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name $net] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_input_$isolated -net_name sram_input_net_$isolated
+    incr isolated
+  }
+}
+puts "SRAM input pins given a buffer of their own: $isolated"
+detailed_placement
+
 # Repair setup, then hold
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN)
