@@ -472,10 +472,13 @@ Floorplan
 
 The outline is a 1.5:1 rectangle whose starting utilization is 56%: the area
 of the netlist as floorplanned (after scan-flop replacement and before any
-repair) plus the SRAMs, over the core area. The flow computes it from the
-netlist, so it follows the RTL until RTL freeze. For the netlist of commit
-33930c1 the cells take 1,365,664 um\ :sup:`2` and the SRAMs 544,355
-um\ :sup:`2`, so the core is 2,261.76 x 1,508.22 um (3.41 mm\ :sup:`2`).
+repair) plus the SRAMs, over the core area. The RTL is frozen at commit
+2a4f708 with ``REMOD_MULTIPLIERS`` = 2, and the outline is fixed with it
+(``CORE_SIZE`` in the flow settings). The frozen netlist has 80,227 logic
+cells (no buffers and no ties) at synthesis. As floorplanned its cells take
+1,350,935 um\ :sup:`2` and the SRAMs 544,355 um\ :sup:`2`, so the core is
+2,253.12 x 1,500.66 um. With margins of 10.08 um (x) and 11.34 um (y), the die
+is 2,273.28 x 1,523.34 um (3.463 mm\ :sup:`2`).
 
 Data flows west to east. The north row holds ``u_burst_bank0``,
 ``u_error_bank0`` and ``u_burst_power`` in R0 with their pins facing south.
@@ -555,7 +558,10 @@ The constraints are read again once the tree stands, so the port budgets count
 from the mean clock arrival at the registers, and setup and hold are repaired
 on the propagated clocks at the slow, fast and typical corners. The SRAM data
 pins need 0.36, 0.55 and 0.91 ns of hold at the fast, typical and slow
-corners, so hold is repaired with a 0.1 ns margin.
+corners, so hold is repaired with a 0.1 ns margin. Before the repair, each SRAM
+input that shares its net with logic (the error word feeds both error banks
+and the impulse detector) gets a buffer of its own, so that the hold delay
+for the macro does not slow the logic.
 
 The tree must keep the skew of ``clk`` over all register and SRAM clock pins
 within 0.5 ns and its insertion delay within 3.0 ns at the slow corner, which

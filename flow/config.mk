@@ -36,6 +36,8 @@ export SCAN_COLUMNS = 10
 # Floorplan
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.5
+# Core fixed at RTL freeze, width and height in um, from 56% of the frozen netlist's area as floorplanned
+export CORE_SIZE = 2253.12 1500.66
 export CORE_MARGIN = 10
 export MACRO_HALO = 40
 export PLACE_SITE = CoreSite

@@ -26,13 +26,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core from the netlist
-# The outline follows the netlist as floorplanned, after scan replacement and before any repair, until RTL freeze.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+# Size the core
+# The outline followed the netlist as floorplanned, after scan replacement and before any repair, until RTL freeze.
+# Since then the core has the frozen size in CORE_SIZE.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set aspect $::env(CORE_ASPECT_RATIO)
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+  set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+}
 set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
 puts [format "Core %.2f x %.2f um, starting utilization %.2f%%" $core_width $core_height \

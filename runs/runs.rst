@@ -29,6 +29,9 @@ RTL 2a4f708, flow fixes       clock tree      -1.60     -45.1     0.04       n/a
 RTL 2a4f708, flow fixes       global route    -1.69     -48.9     0.04       0         n/a  n/a              flow_fixes.rst
 RTL 2a4f708, all fixes        clock tree      -1.66     n/a       0.10       n/a       n/a  n/a              flow_fixes.rst
 RTL 2a4f708, all fixes        global route    -2.01     -67.0     0.09       0         n/a  n/a              flow_fixes.rst
+RTL 2a4f708, all fixes        detailed place  -2.11     -90.6     -0.55      n/a       n/a  1,427,617        timing_driven_placement.rst
+RTL 2a4f708, 100 passes       detailed place  -1.38     -76.1     -0.55      n/a       n/a  1,431,387        timing_driven_placement.rst
+RTL 2a4f708, timing-driven    detailed place  -0.02     -0.03     -0.60      n/a       n/a  1,436,148        timing_driven_placement.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The global placement rows are before any repair, so their slack is dominated by unbuffered high-fanout nets. The
