@@ -31,7 +31,7 @@ ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES = $(wildcard flow/sdc/*.sdc)
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: FORCE synth scan floorplan grid global-place detail-place place clock-tree global-route detail-route final gds views power-sources signoff ci-flow check-flow check-floorplan \
+.PHONY: FORCE synth scan floorplan grid global-place detail-place place clock-tree global-route detail-route eco final gds views power-sources signoff ci-flow check-flow check-floorplan \
 	check-floorplan-selftest early clean-flow run-tcl
 
 # Stage keys
@@ -147,19 +147,30 @@ $(FLOW_BUILD)/9_detail_route.odb: $(FLOW_BUILD)/keys/detail_route.key
 
 detail-route: $(FLOW_BUILD)/9_detail_route.odb
 
+# Timing ECO on the routed wires
+$(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
+	$(call stage_key,$< flow/eco.tcl flow/load.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) \
+	  $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) \
+	  $(ANTENNA_MARGIN) $(FILL_CELLS))
+
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/keys/eco.key
+	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+
+eco: $(FLOW_BUILD)/10_eco.odb
+
 # Final database, netlist, abstract, SPEF and SDC
-$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call stage_key,$< flow/final.tcl flow/load.tcl $(SDC_FILES),)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/keys/final.key
-	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log
+	$(TIME) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/11_final.log
 
 # Layout streamed by the flow's KLayout script
 # The script finds the LEF files relative to the DEF's folder, so the DEF goes into the flow's results folder first.
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_BUILD)/final.def $(ORFS_RESULTS)/6_final.def
-	$(TIME) $(ORFS) do-gds 2>&1 | tee $(LOGS)/11_gds.log
+	$(TIME) $(ORFS) do-gds 2>&1 | tee $(LOGS)/12_gds.log
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 final: $(FLOW_BUILD)/final.odb

@@ -83,6 +83,11 @@ export ANTENNA_ROUNDS = 3
 # Fill cells alone, since the decap cells' Metal1 breaks the kit's rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Timing ECO on the routed database
+# The earlier stages repair hold with 0.1 ns to spare, on estimated wires; on extracted wires the ECO keeps half
+# of that.
+export ECO_HOLD_MARGIN = 0.05
+
 # Drop analysis
 # The chip's TopMetal2 straps over the block, each rail, as the integration notes state
 export POWER_SOURCE_PITCH = 100

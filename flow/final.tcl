@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage 9_detail_route
+open_stage 10_eco
 set build $::env(FLOW_BUILD)
 
 # Connect every cell that the flow added
@@ -29,7 +29,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
 read_spef $build/final.spef
-set report $build/reports/10_final.txt
+set report $build/reports/11_final.txt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report
