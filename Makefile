@@ -149,7 +149,7 @@ detail-route: $(FLOW_BUILD)/9_detail_route.odb
 
 # Timing ECO on the routed wires
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
-	$(call stage_key,$< flow/eco.tcl flow/load.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) \
+	$(call stage_key,$< flow/eco.tcl flow/load.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN) $(ROUTE_REPAIR_MARGIN) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) \
 	  $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) \
 	  $(ANTENNA_MARGIN) $(FILL_CELLS))
 

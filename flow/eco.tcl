@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
-# The routed wires are extracted, and what still misses is repaired by sizing and buffering. Only new and changed
-# cells move, and only the nets whose pins changed or moved are routed again. Without a miss the routed database
-# is saved unchanged.
+# The routed wires are extracted, and slew, capacitance, setup and hold misses are repaired by sizing and
+# buffering. Only new and changed cells move, and only the nets whose pins changed or moved are routed again.
+# With nothing to repair the routed database is saved unchanged.
 
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -31,14 +31,6 @@ proc extract_and_time {name} {
   puts [exec head -3 $report]
 }
 extract_and_time 10_eco_before
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
-  puts "No miss on the extracted wires: the routed database is kept unchanged"
-  filler_placement $::env(FILL_CELLS)
-  save_stage 10_eco
-  exit
-}
 
 # Cells and connections before the repair
 # A cell counts as changed when its master, location or orientation differs; a net when its pins differ.
@@ -64,6 +56,8 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted wires
+# The margins are those of the global route stage: sign-off reads capacitance 12% above the nominal extraction.
+repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -100,6 +94,23 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# The detailed router cannot read back its own off-grid jogs at SRAM pins and ports (DRT-1010), so those nets are
+# routed again too whenever anything else is.
+set edge_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set at_edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set at_edge 1
+    }
+  }
+  if {$at_edge} {
+    dict set edge_nets [$net getName] $net
+  }
+}
 set cells_changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -108,6 +119,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $cells_changed new or changed cells, [dict size $touched] nets to route again"
+if {$cells_changed == 0 && [dict size $touched] == 0} {
+  puts "Nothing to repair on the extracted wires: the routed database is kept unchanged"
+  filler_placement $::env(FILL_CELLS)
+  save_stage 10_eco
+  exit
+}
+puts "ECO: [dict size $edge_nets] nets at SRAM pins and ports routed again as well"
+set touched [dict merge $touched $edge_nets]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
