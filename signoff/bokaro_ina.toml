@@ -48,6 +48,42 @@ modes = ["func"]
 input_ns = [0.0, 7.7]
 output_ns = [0.0, 7.7]
 
+# Registers that synthesis moved
+# The RTL check pairs registers by name. These groups have no bit-by-bit partner in the netlist, and what they feed
+# rests on the check's random runs.
+[[retimed]]
+registers = [
+  "u_remodulator.product_i_sum",
+  "u_remodulator.product_i_carry",
+  "u_remodulator.product_q_sum",
+  "u_remodulator.product_q_carry",
+  "u_spectrum_engine.u_fft.u_twiddle1.product_i_sum",
+  "u_spectrum_engine.u_fft.u_twiddle1.product_i_carry",
+  "u_spectrum_engine.u_fft.u_twiddle1.product_q_sum",
+  "u_spectrum_engine.u_fft.u_twiddle1.product_q_carry",
+  "u_spectrum_engine.u_fft.u_twiddle2.product_i_sum",
+  "u_spectrum_engine.u_fft.u_twiddle2.product_i_carry",
+  "u_spectrum_engine.u_fft.u_twiddle2.product_q_sum",
+  "u_spectrum_engine.u_fft.u_twiddle2.product_q_carry",
+  "u_spectrum_engine.u_levinson.product_i_sum",
+  "u_spectrum_engine.u_levinson.product_i_carry",
+  "u_spectrum_engine.u_levinson.product_q_sum",
+  "u_spectrum_engine.u_levinson.product_q_carry"
+]
+reason = "carry-save pairs whose total alone is used: synthesis removed the constant low bits of the sum registers, and the pairs' bits do not match one by one"
+
+[[retimed]]
+registers = ["u_spectrum_engine.u_levinson.sum_i", "u_spectrum_engine.u_levinson.sum_q"]
+reason = "synthesis keeps no flop for bits 33 and 34 of the accumulators, whose values other flops hold"
+
+[[retimed]]
+registers = ["u_spectrum_engine.u_fft.u_stage1.delay_line", "u_spectrum_engine.u_fft.u_stage3.delay_line"]
+reason = "synthesis names the delay lines' flops by their place in the flattened array (delay_line[0][0] on), not by word and bit"
+
+[[retimed]]
+registers = ["u_registers.readback_region"]
+reason = "synthesis recodes the read-back region register as a state machine, from two bits to three flops"
+
 # Netlist structure
 [[allow]]
 what = "latch"
