@@ -14,7 +14,5 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # Scan ports
-# scan_in and scan_out carry data only in shift, where the shift mode's constraints time them against the 40 ns
-# period. The flow gives them no outside delay, so that their wires to the south edge cost no functional repair.
-set_input_delay 0.0 -clock clk [get_ports {scan_in[*]}]
-set_output_delay 0.0 -clock clk [get_ports {scan_out[*]}]
+# They keep the functional south-edge budgets at the clock's mean arrival, as in both sign-off modes. Given no
+# outside delay at the ideal edge, they drew 3.8 ns of hold delay cells onto each scan_in wire.
