@@ -32,6 +32,9 @@ RTL 2a4f708, all fixes        global route    -2.01     -67.0     0.09       0  
 RTL 2a4f708, all fixes        detailed place  -2.11     -90.6     -0.55      n/a       n/a  1,427,617        timing_driven_placement.rst
 RTL 2a4f708, 100 passes       detailed place  -1.38     -76.1     -0.55      n/a       n/a  1,431,387        timing_driven_placement.rst
 RTL 2a4f708, timing-driven    detailed place  -0.02     -0.03     -0.60      n/a       n/a  1,436,148        timing_driven_placement.rst
+RTL 2a4f708, clean 8ddf54f    clock tree      -0.02     n/a       0.10       n/a       n/a  n/a              clean_signoff.rst
+RTL 2a4f708, clean 8ddf54f    global route    -0.34     -6.20     0.09       0         n/a  n/a              clean_signoff.rst
+RTL 2a4f708, clean 8ddf54f    final, GDS      0.27      0.00      -0.07      0         0    n/a              clean_signoff.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The global placement rows are before any repair, so their slack is dominated by unbuffered high-fanout nets. The
