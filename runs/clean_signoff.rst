@@ -89,12 +89,18 @@ Fixes after this run
 - The flow's SDC keeps the functional south-edge budgets on the scan ports at
   the clock's mean arrival (commit e62c990). This changes every stage, and has
   been run only through global placement in CI.
-- A timing ECO stage (``flow/eco.tcl``) follows detailed routing. On this run's
-  routed database its first version repaired hold with 45 cells (worst hold
-  -0.069 to +0.050 ns in the flow's estimate before routing) and then stopped in
-  the detailed router with ``DRT-1010`` on off-grid jogs at SRAM pins and ports
-  that the router had written itself. The stage now routes those nets again as
-  well, and repairs slew and capacitance with a 20% margin. That version's run on
-  the same database (99 changed cells, 195 touched nets and 1,731 nets at SRAM
-  pins and ports routed again) passed the point where the first one stopped,
-  and had not finished routing when this record was written.
+- A timing ECO stage (``flow/eco.tcl``, ``make eco``) was tried on this run's
+  routed database. Its first version repaired hold with 45 cells (flow estimate
+  -0.069 to +0.050 ns) and stopped in the detailed router with ``DRT-1010`` on
+  off-grid jogs at SRAM pins and ports that the router had written itself. The
+  second version also routed those nets again and repaired slew and capacitance
+  (99 changed cells, 195 touched nets, 1,731 nets at SRAM pins and ports); the
+  router then read the untouched nets' wires back with 664,859 violations
+  (shorts and minimum area on Metal2 to Metal5) after its first pass, and the
+  run was stopped. The stage stays outside the chain to the GDS until it routes
+  cleanly.
+- The RTL check was run again alone on this run's layout with the moved
+  registers listed under ``[[retimed]]`` (``signoff run --only rtl``): it
+  passed. 34 of 31,557 compare points rest on 20,000 random cycles, and 224
+  outputs (``m_rec_tdata`` among them) were always unknown in the RTL's random
+  cycles and were not compared there.
