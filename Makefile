@@ -175,10 +175,11 @@ $(FLOW_BUILD)/9_detail_route.odb: $(FLOW_BUILD)/keys/detail_route.key
 detail-route: $(FLOW_BUILD)/9_detail_route.odb
 
 # Timing ECO on the routed wires
-# A trial stage outside the chain to the GDS: it has not yet run to a clean route on a whole run's database
-# (runs/eco_trial.rst), so the final stage reads the detailed route.
+# It repairs what is left on the extracted wires, and copies the routed database through when nothing needs repair.
+# The final stage reads its output.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
-	$(call stage_key,$< flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_HOLD_MARGIN) \
+	$(call stage_key,$< flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
+	  $(ECO_HOLD_MARGIN) \
 	  $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
 	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
 
@@ -191,7 +192,7 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/keys/eco.key
 eco: $(FLOW_BUILD)/10_eco.odb
 
 # Final database, netlist, abstract, SPEF and SDC
-$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call stage_key,$< flow/final.tcl flow/load.tcl $(SDC_FILES),)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/keys/final.key

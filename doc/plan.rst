@@ -482,8 +482,9 @@ before the capturing flop's setup. Scan flops cost about 0.2 ns of that.
      - 8.26 - 3.4 = 4.86 ns each way
      - first and last flop of each chain nearest its pins
 
-After detailed routing, the timing ECO (``make eco``, a trial stage outside the
-chain to the GDS) repairs what is left on the extracted wires. Sign-off times the slow corner on 1.12 times the nominal
+After detailed routing, the timing ECO (``make eco``, the stage between the
+detailed route and the final database) repairs what is left on the extracted
+wires, and copies the routed database through when nothing needs repair. Sign-off times the slow corner on 1.12 times the nominal
 extraction, so the ECO scales its slow extraction by the same factor and sees
 sign-off's slew, capacitance and setup. The nets the ECO adds have estimated
 wires at nominal RC, so slew and capacitance are repaired with a 12% margin,
@@ -492,7 +493,10 @@ that it added to the worst slew (2.52 to 2.78 ns on the net of ``_203631_``).
 The fast corner stays on the nominal extraction. On the read-back paths into
 ``s_axil_rdata`` the flow read -0.040 ns of hold at fast and sign-off -0.058
 ns, a shift of 0.018 ns, so hold is repaired to 0.05 ns, which leaves about
-0.03 ns at sign-off.
+0.03 ns at sign-off. Setup is repaired to 0.03 ns at slow: the touched nets
+are timed on estimated wires until they are routed again, and on the closure
+run's routed database the ECO's scaled extraction read the worst setup within
+0.007 ns of sign-off's (-0.13 against -0.123 ns).
 
 Stage cycles
 ------------

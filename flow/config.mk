@@ -96,6 +96,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_MAX_RC = 1.12
 # Slew and capacitance margin in percent for the nets the ECO adds, whose wires are estimated at nominal RC
 export ECO_REPAIR_MARGIN = 12
+# Setup margin in ns at slow. The touched nets are timed on estimated wires until they are routed again, and the
+# trial on a whole run's database read sign-off's slack within 0.007 ns, so 0.03 ns covers both.
+export ECO_SETUP_MARGIN = 0.03
 # Hold margin at fast in ns, on the nominal extraction, which read 0.018 ns more slack than sign-off on the
 # read-back paths into s_axil_rdata
 export ECO_HOLD_MARGIN = 0.05

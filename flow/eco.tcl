@@ -96,7 +96,7 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize new and changed cells only
@@ -165,14 +165,17 @@ reuse_pin_access
 detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$route_options
 
 # Repair antennas on the new wires
+# A round runs as the detailed-route stage's rounds do, with pin access computed again over the block. A diode that
+# took a stored pattern stopped the router in its guide processing (an assertion in GuideProcessor::coverPins,
+# runs/eco_trial.rst), since a stored pattern fits only the track offset of the cell it came from.
+set antenna_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1]
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   puts "Antenna repair, round $round"
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   filler_placement $::env(FILL_CELLS)
   global_connect
-  reuse_pin_access
-  detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$route_options
+  detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$antenna_options
 }
 check_antennas -report_file $report_folder/10_eco_antennas.txt
 check_placement
