@@ -26,7 +26,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_folder/8_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+
+# Repair setup without removing buffers
+# A removed buffer hands its loads to its driver without a fanout check, which left 11 drivers over the fanout
+# limit of 8 (up to 14) in the run of c60ed6b.
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
+  -skip_buffer_removal
 
 # Add hold margin where routing moved hold most
 # The crossings between the two clocks and the SRAM inputs get the route's hold margin as extra uncertainty, and
