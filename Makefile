@@ -179,7 +179,7 @@ detail-route: $(FLOW_BUILD)/9_detail_route.odb
 # The final stage reads its output.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
 	$(call stage_key,$< flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
-	  $(ECO_HOLD_MARGIN) \
+	  $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
 	  $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
 	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
 

@@ -99,6 +99,9 @@ export ECO_REPAIR_MARGIN = 12
 # Setup margin in ns at slow. The touched nets are timed on estimated wires until they are routed again, and the
 # trial on a whole run's database read sign-off's slack within 0.007 ns, so 0.03 ns covers both.
 export ECO_SETUP_MARGIN = 0.03
+# Latest clock arrival that the ECO's clock delays may reach, in ns after the earliest register's at slow. It keeps
+# 0.03 ns of the 0.5 ns skew limit of the clock tree's own check.
+export ECO_SKEW_LIMIT = 0.47
 # Hold margin at fast in ns, on the nominal extraction, which read 0.018 ns more slack than sign-off on the
 # read-back paths into s_axil_rdata
 export ECO_HOLD_MARGIN = 0.05

@@ -45,6 +45,10 @@ remove_fillers
 # Read the extracted wires
 # Slow is timed on sign-off's maximum RC, the extraction scaled by ECO_MAX_RC. Fast and typical keep the nominal
 # extraction, and the hold margin covers their shift to sign-off.
+# The estimate comes first, so that every net the repair changes is estimated from its placement. Without it,
+# those nets lost their extracted wires and were timed as wire loads, and the repair's own figures read 0.6 ns
+# better than the extraction of its result.
+estimate_parasitics -placement
 set spef $build/9_detail_route
 read_spef -corner slow $spef.max.spef
 foreach corner {fast typ} {
@@ -95,8 +99,120 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 global_route -start_incremental
+
+# Hold nets over the fanout limit by their diodes alone
+# The repair counts an antenna diode as a fanout load and sign-off does not. On the run of c60ed6b every net over
+# the limit of 8 was over it by its diodes alone, and the buffers that the repair added there cost the stall path to
+# the clock gates 0.6 ns. Those nets are kept out of the repair. Taking the diodes off instead stops the repair
+# (EST-0104).
+set fanout_limit 8
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} { continue }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    incr loads
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} { incr diodes }
+  }
+  if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "ECO: [llength $held_nets] nets over the fanout limit by their diodes alone, kept out of the repair"
 repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_buffer_removal
+
+# Delay the clocks of registers that still fail
+# The tracker's loop registers hang on copies of one clock gate whose leaves arrive up to 0.35 ns apart, so a
+# register on an early leaf can miss setup while it launches with slack to spare. Such a register gets up to two
+# buffers between its clock pin and its leaf, each of the size that leaves the best of its capture and launch
+# slack, where its hold slack stays above the hold margin and its clock stays within the skew limit of the
+# earliest register.
+proc pin_slack {pin property} {
+  set value [get_property [get_pins $pin] $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} { return 1e9 }
+  return $value
+}
+proc register_slacks {inst} {
+  set name [$inst getName]
+  set capture 1e9
+  set hold 1e9
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK RESET_B} && [$iterm getNet] ne "NULL"} {
+      set capture [expr {min($capture, [pin_slack $name/$pin slack_max])}]
+      set hold [expr {min($hold, [pin_slack $name/$pin slack_min])}]
+    }
+  }
+  return [list $capture [pin_slack $name/Q slack_max] $hold [pin_slack $name/CLK arrival_max_rise]]
+}
+proc add_clock_buffer {inst cell name} {
+  set net [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+  return [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+}
+proc delay_capture_clocks {margin hold_margin skew_limit} {
+  set registers {}
+  set earliest 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst findITerm Q] ne "NULL"} {
+      lappend registers $inst
+      set earliest [expr {min($earliest, [pin_slack [$inst getName]/CLK arrival_max_rise])}]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *_CLK"] {
+    set earliest [expr {min($earliest, [pin_slack [get_full_name $pin] arrival_max_rise])}]
+  }
+  set failing {}
+  foreach inst $registers {
+    set capture [lindex [register_slacks $inst] 0]
+    if {$capture < $margin} { lappend failing [list $capture $inst] }
+  }
+  set latest [expr {$earliest + $skew_limit}]
+  set count 0
+  foreach entry [lsort -real -index 0 $failing] {
+    set inst [lindex $entry 1]
+    set name [$inst getName]
+    lassign [register_slacks $inst] capture launch hold latency
+    set start_capture $capture
+    set start_launch $launch
+    for {set stage 1} {$stage <= 2 && $capture < $margin} {incr stage} {
+      set best_cell ""
+      set best_worst [expr {min($capture, $launch)}]
+      foreach cell {sg13g2_buf_1 sg13g2_buf_4} {
+        set buffer [add_clock_buffer $inst $cell clock_delay_$count]
+        lassign [register_slacks $inst] new_capture new_launch new_hold new_latency
+        set worst [expr {min($new_capture, $new_launch)}]
+        if {$new_hold >= $hold_margin && $new_latency <= $latest && $worst > $best_worst + 0.005} {
+          set best_cell $cell
+          set best_worst $worst
+        }
+        remove_buffers [list [$buffer getName]]
+      }
+      if {$best_cell eq ""} { break }
+      add_clock_buffer $inst $best_cell clock_delay_$count
+      incr count
+      lassign [register_slacks $inst] capture launch hold latency
+    }
+    puts "Clock delay: $name, capture [format %.3f $start_capture] to [format %.3f $capture],\
+      launch [format %.3f $start_launch] to [format %.3f $launch], clock at [format %.3f $latency] ns"
+  }
+  puts "Clock delay: $count buffers, latest clock allowed at [format %.3f $latest] ns"
+  return $count
+}
+if {[delay_capture_clocks $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SKEW_LIMIT)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize new and changed cells only
