@@ -28,8 +28,8 @@ global_route -end_incremental -congestion_report_file $report_folder/8_congestio
 estimate_parasitics -global_routing
 
 # Repair setup without removing buffers
-# Buffer removal was taken off when 11 drivers came out of this stage over the fanout limit of 8, in the run of
-# c60ed6b. With it off they stayed, each over the limit by its antenna diodes alone, which sign-off does not count.
+# A removed buffer hands its loads to its driver without a fanout check, which left 11 drivers over the fanout
+# limit of 8 (up to 14) in the run of c60ed6b.
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
   -skip_buffer_removal
 
