@@ -208,12 +208,15 @@ clean-checkout run to the GDS.
      - high
      - The wires are extracted in a session of their own, since the
        extractor's rewritten paths caused the off-grid jogs. The ECO repairs
-       on the extracted wires at sign-off's 1.12 times RC and routes only the
-       touched nets. Open: its antenna round stopped in the router, so the
-       ECO is not yet in the chain to the GDS.
-     - ECO trials on the routed databases of the runs of 8ddf54f and 1a05818
-       (``runs/eco_trial.rst`` and ``runs/closure_run.rst``). Not yet covered
-       by a whole run.
+       on the extracted wires at sign-off's 1.12 times RC, estimates the nets
+       it changes from their placement, keeps nets that are over the fanout
+       limit only by antenna diodes out of its repair, and routes only the
+       touched nets. Its antenna rounds compute pin access again. It stands
+       in the chain from the detailed route to the final database.
+     - The second closure run (``runs/closure_run_2.rst``): the ECO at commit
+       23ae5eb took setup from -0.30 ns to 0.00 ns at 1.12 times RC, routed
+       its 20 nets to no violations with no antenna left, and sign-off read
+       its output at +0.011 ns.
    * - RF-3
      - CI took 23 to 25 minutes against the 20 aimed at.
      - medium

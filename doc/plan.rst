@@ -498,6 +498,17 @@ are timed on estimated wires until they are routed again, and on the closure
 run's routed database the ECO's scaled extraction read the worst setup within
 0.007 ns of sign-off's (-0.13 against -0.123 ns).
 
+The ECO keeps two things out of its repair. OpenROAD counts an antenna diode
+as a fanout load and sign-off does not, so a net that is over the fanout limit
+of 8 only by its diodes is held out of ``repair_design``. Where a register
+still misses setup after ``repair_timing``, and its launch has the slack to
+give, the ECO puts one or two buffers between its clock pin and its leaf. The
+tracker's loop registers hang on copies of one clock gate whose leaves arrive
+up to 0.35 ns apart, which is what these buffers balance. A buffer is kept
+only where the register's hold slack stays above 0.05 ns and its clock arrives
+no later than 0.47 ns after the earliest register's at slow, which keeps the
+clock tree within its 0.5 ns skew limit.
+
 Stage cycles
 ------------
 

@@ -40,9 +40,17 @@ RTL 2a4f708, closure 1a05818  global route    -0.31     -5.74     0.09       0  
 RTL 2a4f708, closure 1a05818  final, GDS      0.20      0.00      0.01       0         0    n/a              closure_run.rst
 RTL 2a4f708, closure ECO      ECO repair      0.011     n/a       0.051      n/a       n/a  n/a              closure_run.rst
 RTL 2411f48, floor fix        detailed place  0.01      0.00      -0.60      n/a       n/a  1,435,149        closure_run.rst
+RTL 2411f48, c60ed6b          detailed place  0.01      0.00      -0.60      n/a       n/a  1,435,149        closure_run_2.rst
+RTL 2411f48, c60ed6b          clock tree      -0.00     -0.00     0.10       n/a       n/a  n/a              closure_run_2.rst
+RTL 2411f48, c60ed6b          global route    -0.23     -4.74     0.10       0         n/a  n/a              closure_run_2.rst
+RTL 2411f48, c60ed6b          ECO             -0.61     -11.80    0.05       n/a       0    n/a              closure_run_2.rst
+RTL 2411f48, 80d327f          global route    -0.23     -4.74     0.10       0         n/a  n/a              closure_run_2.rst
+RTL 2411f48, 23ae5eb          ECO             0.00      0.00      0.05       n/a       0    n/a              closure_run_2.rst
+RTL 2411f48, 23ae5eb          final, GDS      0.21      0.00      0.05       0         0    n/a              closure_run_2.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
-The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The
+The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
+c60ed6b and 23ae5eb are the ECO's own extraction at 1.12 times RC after its route. The
 floor fix row is a placement trial of the RTL after the floor correction, on 3 threads. The global placement rows are
 before any repair, so their slack is dominated by unbuffered high-fanout nets. The
 development netlist had the block's ports and SRAMs and served to bring up the scripts before the RTL was complete.
