@@ -28,8 +28,8 @@ global_route -end_incremental -congestion_report_file $report_folder/8_congestio
 estimate_parasitics -global_routing
 
 # Repair setup without removing buffers
-# A removed buffer hands its loads to its driver without a fanout check, which left 11 drivers over the fanout
-# limit of 8 (up to 14) in the run of c60ed6b.
+# Buffer removal was switched off when 11 drivers came out of this stage over the fanout limit of 8, in the run of
+# c60ed6b. With it off they stayed, each over the limit only by its antenna diodes, which sign-off does not count.
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
   -skip_buffer_removal
 
