@@ -8,9 +8,11 @@ on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-Every figure below comes from the clean-checkout run of commit 8ddf54f unless
-it says otherwise. That run's sign-off verdict was FAIL (see Timing), so its
-views serve trial integration, not tape-out.
+Every figure below comes from the sign-off run of commit dd20967, except those
+under Metal fill, which come from the clean-checkout run of commit 8ddf54f. The
+sign-off verdict of the dd20967 run was PASS, with no check open, and that run
+wrote the views that this page describes. Sign-off did not check metal
+density, and the GDS carries no fill (see Metal fill).
 
 Views
 -----
@@ -57,11 +59,11 @@ which would hide hold misses at the chip top.
 Pins
 ----
 
-The signal pins are 0.2 um wide and 0.72 um deep, on a 2.4 um pitch, on
-Metal3 on the west and east edges and on Metal2 on the south edge. The table
-gives each port's span along its edge, from the south-west corner. Buses are
-interleaved with their neighbours, so take the exact place of each bit from
-``lef/pins.tsv``.
+The signal pins are 0.2 um wide and 0.72 um deep. They sit on Metal3 at a
+2.52 um pitch on the west and east edges, and on Metal2 at a 2.4 um pitch on
+the south edge. The table gives each port's span along its edge, from the
+south-west corner. Buses are interleaved with their neighbours, so take the
+exact place of each bit from ``lef/pins.tsv``.
 
 .. include:: pin_map.rst
 
@@ -103,24 +105,24 @@ divider, so that both ports carry the same 40 ns shift clock in phase.
 The block's insertion delay is the mean clock arrival at its registers,
 measured from each port.
 
-.. list-table:: Insertion delay, clean-checkout run of 8ddf54f
+.. list-table:: Insertion delay, sign-off run of commit dd20967
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``s_axil_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 1.942
-     - 2.451
+     - 1.875
+     - 2.486
    * - typical (1.2 V, 25 C)
-     - 1.258
-     - 1.564
+     - 1.217
+     - 1.586
    * - fast (1.32 V, -40 C)
-     - 0.871
-     - 1.095
+     - 0.844
+     - 1.111
 
-The port registers of ``clk`` lie within 0.116 ns of that mean at the slow
-corner, and those of ``s_axil_aclk`` within 0.008 ns.
+The port registers of ``clk`` lie within 0.241 ns of that mean at the slow
+corner, and those of ``s_axil_aclk`` within 0.014 ns.
 
 Port budgets
 ------------
@@ -156,9 +158,9 @@ The project's own constraints state the budgets against the register nearest
 the mean arrival. In the shipped SDC files each budget is a plain number from
 the clock port instead, the budget plus that register's late arrival for
 setup and its early arrival for hold, so each mode has one file a corner. At
-the slow corner the ``clk`` register arrives at 2.039 ns late and 1.845 ns
-early, so the burst inputs get a maximum input delay of 5.439 ns and a minimum
-of 1.845 ns. ``make handoff`` times the shipped netlist with the shipped SDC
+the slow corner the ``clk`` register arrives at 1.969 ns late and 1.7815 ns
+early, so the burst inputs get a maximum input delay of 5.369 ns and a minimum
+of 1.7815 ns. ``make handoff`` times the shipped netlist with the shipped SDC
 and fails unless its worst setup and hold slacks match sign-off's to 1 ps at
 every mode and corner.
 
@@ -203,22 +205,26 @@ Every flop is a scan flop on one of eight chains. Chain k runs from
    * - Chains
      - Flops each
      - Lockup latch
-   * - 0 to 6
-     - 1,252
+   * - 0, 2, 4 and 6
+     - 1,258
+     - none
+   * - 1, 3 and 5
+     - 1,259
      - none
    * - 7
-     - 1,252
-     - ``scan_lockup_7`` after the 82 flops of ``s_axil_aclk``
+     - 1,259
+     - ``scan_lockup_7`` after the 81 flops of ``s_axil_aclk``
 
 The lockup latch (``sg13g2_dllrq_1``) is open while ``s_axil_aclk`` is low and
-adds no shift cycle, so every chain takes 1,252 shift cycles. The last flop of
-each chain has a reset, so no scan output is unknown after reset. A
-gate-level shift of every chain on the final netlist passed in that run.
+adds no shift cycle, so a full load of the chains takes 1,259 shift cycles.
+The last flop of each chain has a reset, so no scan output is unknown after
+reset. A gate-level shift of every chain on the final netlist passed in the
+sign-off run of commit dd20967.
 
 For the test, drive ``test_mode`` high and keep it high, bypass the clock
 divider, and hold both resets inactive. Shift with ``scan_en`` high at 25 MHz.
 ``scan_en`` also drives the test enables of the clock gates, so the gated
-clocks run during shift. Only shift is signed off in test mode; a capture
+clocks run during shift. Only shift is signed off in test mode, and a capture
 cycle with ``scan_en`` low has not been timed. In functional operation tie
 ``scan_en`` and ``test_mode`` low. ``scan_in`` and ``scan_out`` have the south
 edge's 7.7 ns in ``shift``. In ``func`` they carry no data but are timed
@@ -234,8 +240,10 @@ Power
 -----
 
 The supply pins are 30 VDD and 30 VSS straps on TopMetal1, 2.2 um wide, over
-the height of the core (y = 11.1 to 1,512.2 um). A VDD and VSS pair repeats every 75.6 um from
-x = 47.03 um (VDD centre), with each VSS strap 7.2 um east of its VDD strap.
+the height of the core (y = 11.1 to 1,512.2 um). Twelve VSS straps start
+0.4 um lower and eight VDD straps end 0.4 um higher, as ``lef/bokaro_ina.lef``
+shows. A VDD and VSS pair repeats every 75.6 um from x = 47.03 um (VDD
+centre), with each VSS strap 7.2 um east of its VDD strap.
 Run your TopMetal2 straps east to west over the block, each rail at 100 um
 pitch or finer (``POWER_SOURCE_PITCH`` in the flow settings), with VSS lines
 at whole pitches above the core's lower edge (y = 111.34, 211.34 um and on)
@@ -247,25 +255,25 @@ The block's static drop was measured with ideal supplies at those crossings
 ``signoff/power_sources.toml``). Budget it apart from the drop in your own
 grid up to the crossings, and add the two.
 
-.. list-table:: Power and drop, clean-checkout run of 8ddf54f
+.. list-table:: Power and drop, sign-off run of commit dd20967
    :header-rows: 1
 
    * - Item
      - Value
    * - Power, workload run, ``func``, typical corner
-     - 108.5 mW
+     - 108.9 mW
    * - of which clock network
-     - 40.9 mW
+     - 41.2 mW
    * - of which SRAMs
      - 8.8 mW
    * - of which leakage
      - 0.023 mW
    * - Workload length and energy
-     - 254.6 us, 27.6 uJ
+     - 254.9 us, 27.8 uJ
    * - Static drop, VDD
-     - 1.35 mV (0.113%)
+     - 1.47 mV (0.122%)
    * - Static drop, VSS
-     - 1.43 mV (0.119%)
+     - 1.40 mV (0.117%)
    * - Drop limit inside the block, each rail
      - 3%
 
@@ -276,45 +284,51 @@ Timing
 ------
 
 Sign-off timed both modes at the three corners on its own extraction, with 5%
-on-chip variation. The run missed in both modes, and these misses stand until
-a later run closes them.
+on-chip variation. The kit's extraction rules are nominal only, so sign-off
+takes the wires at the slow and fast corners as the nominal capacitance times
+1.12 and 0.88. The slow and fast figures on this page are estimates to that
+extent.
 
-.. list-table:: Sign-off slack, clean-checkout run of 8ddf54f
+.. list-table:: Sign-off slack, sign-off run of commit dd20967
    :header-rows: 1
 
    * - Mode, corner
      - Worst setup (ns)
      - Worst hold (ns)
-     - Worst path
+     - Tightest path
    * - ``func``, slow
-     - -3.878
-     - -0.018
-     - setup from ``scan_in[5]``, through 3.8 ns of hold delay cells
+     - 0.011
+     - 0.207
+     - setup in the tracker, into ``u_tracker.down_i[10]``
    * - ``func``, typical
-     - -2.194
-     - -0.029
-     - as at slow
+     - 1.726
+     - 0.121
+     - hold into the scan input of
+       ``u_spectrum_engine.u_fft.u_stage1.out_sample[13]``
    * - ``func``, fast
-     - -1.272
-     - -0.058
-     - hold on register read-back (27 endpoints)
+     - 2.543
+     - 0.022
+     - hold on register read-back into ``s_axil_rdata[26]``
    * - ``shift``, slow
-     - 17.587
-     - -0.018
-     - hold into ``u_error_bank1`` ``A_ADDR[2]``
+     - 17.490
+     - 0.207
+     - hold as in ``func``
    * - ``shift``, typical
-     - 18.385
-     - -0.029
-     - as at slow
+     - 18.320
+     - 0.121
+     - hold as in ``func``
    * - ``shift``, fast
-     - 18.842
-     - -0.058
-     - hold on register read-back
+     - 18.794
+     - 0.022
+     - hold as in ``func``
 
-``scan_out`` missed its output setup budget by 0.200 ns at the slow corner in
-``func``. At the slow corner eight pins on one net exceeded their slew limit
-(2.78 ns against 2.51 ns), and one SRAM output exceeded its capacitance limit
-(68.4 fF against 64 fF).
+Every slack, slew and capacitance check passed in both modes at every corner,
+and so did recovery, removal, pulse width and fanout. Every port met its
+budget. In ``func`` at the slow corner the tightest input is ``m_rec_tready``
+with 0.352 ns to spare, and the tightest output ``s_burst_tready`` with
+1.556 ns. At the slow corner the slew closest to its limit is 0.485 ns against
+0.595 ns, and the load closest to its limit is 60.3 fF against 64 fF, both on
+pins of the ``u_chan_state`` SRAM.
 
 Metal fill
 ----------
