@@ -1,18 +1,18 @@
 name,figure,value
-bokaro_ina,bench_burst_cycles,1152
+bokaro_ina,bench_burst_cycles,1153
 bokaro_ina,bench_mixed_backlog_words,517
-bokaro_ina,bench_stalled_burst_cycles,1152
+bokaro_ina,bench_stalled_burst_cycles,1153
 bokaro_ina,bench_stalled_mixed_backlog_words,517
-bokaro_ina,cell_area_um2,1.59413e+06
+bokaro_ina,cell_area_um2,1.59081e+06
 bokaro_ina,core_area_um2,3.38117e+06
 bokaro_ina,die_area_um2,3.46298e+06
-bokaro_ina,excepted_endpoints,1834
+bokaro_ina,excepted_endpoints,1914
 bokaro_ina,exceptions,6
-bokaro_ina,hold_slack_ns,0.012477
+bokaro_ina,hold_slack_ns,0.021511
 bokaro_ina,max_delays_ns,48.51
 bokaro_ina,period_ns,8.51
-bokaro_ina,power_mw,108.609
-bokaro_ina,setup_slack_ns,-0.123013
-bokaro_ina,synth_cells,165332
-bokaro_ina,timed_endpoints,42384
-bokaro_ina,wire_length_um,4.4405e+06
+bokaro_ina,power_mw,108.889
+bokaro_ina,setup_slack_ns,0.011028
+bokaro_ina,synth_cells,165455
+bokaro_ina,timed_endpoints,42678
+bokaro_ina,wire_length_um,4.43081e+06
