@@ -32,8 +32,8 @@ ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES = $(wildcard flow/sdc/*.sdc)
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: FORCE synth synth-units scan floorplan grid global-place detail-place place clock-tree global-route detail-route eco final gds views power-sources signoff ci-flow check-flow check-floorplan \
-	check-floorplan-selftest early clean-flow run-tcl ci-checks handoff handoff-selftest pin-map own-checks signoff-run
+.PHONY: FORCE synth synth-units scan floorplan grid global-place detail-place place clock-tree global-route detail-route eco final gds fill views power-sources signoff ci-flow check-flow check-floorplan \
+	check-floorplan-selftest early clean-flow run-tcl ci-checks handoff handoff-selftest fill-selftest pin-map own-checks signoff-run
 
 # Stage keys
 # A stage reruns when the content of its inputs or the value of its settings changes, not their dates. Each key
@@ -208,6 +208,20 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
+
+# Activ, GatPoly and metal fill
+# The fill goes into the streamed layout's top cell alone, and the database keeps none, so the timing views and
+# sign-off's extraction leave its capacitance out. It stands outside the chain to sign-off: the kit's density rules
+# then pass on the filled layout but for the global TopMetal2 minimum, and TopMetal2 belongs to the chip.
+$(FLOW_BUILD)/final_filled.gds: $(FLOW_BUILD)/final.gds scripts/fill.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
+	$(TIME) $(PYTHON_EXE) scripts/fill.py $< $@ --threads $(NUM_CORES) 2>&1 | tee $(LOGS)/13_fill.log
+
+fill: $(FLOW_BUILD)/final_filled.gds
+
+# Fill self-test
+fill-selftest:
+	scripts/fill_selftest.sh
 
 # Liberty view and timing report of each corner for the chip top
 # Each corner reads sign-off's extraction, which sign-off names after the corner's cell library.

@@ -57,7 +57,7 @@ bench:
 # Everything that continuous integration runs
 # The bench group needs only the sources, so it runs beside the flow up to global placement. The flow keeps its
 # pinned thread count, so that it places as a whole run does, and sign-off gets the rest of CI's cores.
-ci: model-test handoff-selftest
+ci: model-test handoff-selftest fill-selftest
 	$(MAKE) --no-print-directory -j2 SIGNOFF_CORES=$$(( $(CI_CORES) - $(NUM_CORES) > 1 ? $(CI_CORES) - $(NUM_CORES) : 1 )) \
 	  bench global-place
 	$(MAKE) --no-print-directory ci-checks
