@@ -8,8 +8,8 @@ on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-Every figure below comes from the sign-off run of commit dd20967, except those
-under Metal fill, which come from the clean-checkout run of commit 8ddf54f. The
+Every figure below comes from the sign-off run of commit dd20967, release 1.0,
+except those under Metal fill, which come from the fill of that run's GDS. The
 sign-off verdict of the dd20967 run was PASS, with no check open, and that run
 wrote the views that this page describes. Sign-off did not check metal
 density, and the GDS carries no fill (see Metal fill).
@@ -333,83 +333,88 @@ pins of the ``u_chan_state`` SRAM.
 Metal fill
 ----------
 
-The GDS carries no metal or active fill, and the abstract leaves you no room
-for fill over the block on Metal1 to TopMetal1. The kit's density rules,
-run on the block's GDS alone with ``run_drc.py --density_only``, fail on the
-global minimum of every layer from Activ to TopMetal2 but GatPoly (AFil.g,
-M1.j to M5.j, TM1.c, TM2.c) and on the 800 um windows of Metal2 to Metal5
-(M2Fil.h to M5Fil.h). The run took 1,398 s on one thread and 1.9 GB.
+The block carries its own fill on Activ and on Metal1 to TopMetal1, from the
+project's fill step (``make fill``, ``scripts/fill.py``). It reads the
+signed-off GDS and writes ``build/flow/final_filled.gds``. The fill shapes are
+on the kit's filler datatype 22 of each layer, as instances of small cells
+named ``bokaro_ina_fill_*`` directly in the top cell ``bokaro_ina``, and every
+shape is floating. The hand-off of release 1.0 carries the GDS without fill,
+the one that sign-off passed, so you must take the filled GDS from ``make
+fill`` on that same layout.
 
-.. list-table:: Density of the block's GDS, clean-checkout run of 8ddf54f
+Activ fill lies only outside the outlines of the standard cells and the SRAM
+macros, at least 1.1 um from them. Metal fill lies wherever the kit's spacing
+allows, over the standard cells too. It keeps 0.42 um from drawn metal on
+Metal1 to Metal3, 0.7 um on Metal4, 1 um on Metal5 and 3.1 um on TopMetal1,
+and the same from the die's edge, so your shapes outside the block meet the
+fill rules against it as they meet them against the edge. Over the SRAMs it
+fills only Metal5 and TopMetal1, since the SRAMs draw on Metal1 to Metal4.
+GatPoly gets no fill, because Activ fill takes the little room outside the
+cells, and GatPoly meets its rule without it. The abstract already covers
+Metal1 to TopMetal1 over the whole block, so the fill changes nothing in it.
+
+The block puts nothing on TopMetal2, which is yours. Sign-off's DRC with the
+kit's density rules, run on the filled GDS of the release layout, passed every
+rule but TM2.c, the global TopMetal2 minimum of 25%, and LVS passed on it too
+(``runs/fill.rst``). Your straps and fill on TopMetal2 over the block have to
+bring that layer up.
+
+.. list-table:: Density of the release layout's GDS, before and after ``make fill`` from the fill step's own measure
    :header-rows: 1
 
    * - Layer
-     - Density
-     - Kit's range
+     - Before
+     - After
+     - 800 um windows after
+     - Kit's rules
    * - Activ
-     - 32.2%
-     - 35 to 55%
+     - 32.16%
+     - 37.19%
+     - 34.24 to 38.51%
+     - 35 to 55%, windows 25 to 65%
    * - GatPoly
-     - 17.4%
+     - 17.38%
+     - 17.38%
+     - 16.96 to 18.50%
      - 15% or more
    * - Metal1
-     - 28.2%
-     - 35 to 60%
+     - 28.21%
+     - 45.20%
+     - 43.95 to 46.05%
+     - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 13.6%
-     - 35 to 60%
+     - 13.64%
+     - 36.51%
+     - 32.30 to 37.43%
+     - as Metal1
    * - Metal3
-     - 16.7%
-     - 35 to 60%
+     - 16.67%
+     - 38.94%
+     - 34.91 to 40.77%
+     - as Metal1
    * - Metal4
-     - 12.9%
-     - 35 to 60%
+     - 12.88%
+     - 42.24%
+     - 34.59 to 44.00%
+     - as Metal1
    * - Metal5
-     - 6.2%
-     - 35 to 60%
+     - 6.16%
+     - 42.46%
+     - 36.37 to 44.92%
+     - as Metal1
    * - TopMetal1
-     - 5.7%
+     - 5.72%
+     - 44.01%
+     - 43.04 to 45.25%
      - 25 to 70%
    * - TopMetal2
      - 0%
+     - 0%
+     - 0%
      - 25 to 70%
 
-Metal2 to Metal5 also fall below 25% in 15 of the 800 x 800 um windows each.
-Since the block is most of the die and you see it only through its abstract,
-the block is to carry its own fill on Activ to TopMetal1, placed before its
-final extraction so that sign-off times it. TopMetal2 over the block is yours,
-with your straps and fill.
-
-The flow's fill rules are not dense enough for that. A trial of OpenROAD's
-``density_fill`` with them (2 x 5 um shapes, 1.2 um apart and 1 um from other
-metal) on the same database placed 200,141 shapes on Metal1 to TopMetal1 in
-36 s. The density check then took 1,001 s on two threads and still failed.
-
-.. list-table:: Density after the fill trial, clean-checkout run of 8ddf54f
-   :header-rows: 1
-
-   * - Layer
-     - Density
-     - 800 um windows under 25%
-   * - Metal1
-     - 30.9%
-     - none
-   * - Metal2
-     - 18.4%
-     - 15
-   * - Metal3
-     - 22.7%
-     - 14
-   * - Metal4
-     - 25.3%
-     - 10
-   * - Metal5
-     - 31.2%
-     - 2
-   * - TopMetal1
-     - 40.3%
-     - none
-
-Activ stayed at 32.2%, since those rules fill no Activ. Until a run has a
-fill step that meets the rules, the block does not meet the kit's density
-rules, and its sign-off configuration does not check density.
+Neither the flow's timing nor sign-off's saw the fill. Both extract the
+database, which holds none, so the coupling of the fill to the block's wires
+is not in the slack, in the Liberty views or in the SPEF that the hand-off
+carries. The fill keeps its larger clearances on Metal4 and Metal5 to limit
+that coupling. Its effect on the slack has not been measured.
