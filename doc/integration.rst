@@ -417,4 +417,7 @@ Neither the flow's timing nor sign-off's saw the fill. Both extract the
 database, which holds none, so the coupling of the fill to the block's wires
 is not in the slack, in the Liberty views or in the SPEF that the hand-off
 carries. The fill keeps its larger clearances on Metal4 and Metal5 to limit
-that coupling. Its effect on the slack has not been measured.
+that coupling. Its effect on the slack has not been measured. A rough upper
+bound, with the fill taken as grounded, is about 450 pF added against 682 pF
+of net capacitance (``runs/fill.rst``), so you should not take the block's
+0.011 ns of setup slack to cover the fill.

@@ -158,5 +158,17 @@ Not checked
   TM1Fil.b, among others). The fill keeps them by construction and the
   script's check measures widths and spaces, but the extra deck did not run.
 - The effect of the fill on timing. The flow's and sign-off's extractions
-  read the database, which holds no fill.
+  read the database, which holds no fill. An estimate on the GDS of the run of
+  c60ed6b weighted the length of signal wire beside, under and over fill with
+  the kit's RCX table, taking the fill as grounded. It gives an upper bound of
+  about 450 pF added, against 682 pF of net capacitance in that run's
+  extraction (522 pF before the larger Metal4 and Metal5 clearances). Floating
+  fill adds less, but how much was not measured on any net or path, and Metal1
+  fill beside cell pins is not in the estimate. With 0.011 ns of setup slack,
+  the sign-off timing should not be taken to cover the fill.
+- Fill over the SRAMs on Metal5 and TopMetal1, which lies outside their
+  characterization.
+- The kit's grid checks, run by hand on the development GDS, gave 3,072
+  ``metal1_pin_Offgrid`` markers on the unfilled and the filled file alike.
+  They come from the stream, and the fill adds none.
 - TopMetal2 with the chip's straps and fill over the block.
