@@ -109,6 +109,7 @@ def arguments():
     parser.add_argument("--top", default="bokaro_ina", help="the design's top cell")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--layers", default=",".join(LAYERS), help="comma-separated layers to fill")
+    parser.add_argument("--boxes", help="text file to write the metal fill rectangles to, for the extraction")
     options = parser.parse_args()
     if not options.check and not options.output:
         parser.error("give the GDS to write, or --check")
@@ -446,6 +447,9 @@ def fill_layer(block, name, spec, drawn):
     removed = repair(block, name, spec, cells)
     if removed:
         say(f"  removed {removed} shapes that came too close to other fill", started)
+    for cell in cells:
+        if not cell.caller_cells():
+            block.layout.delete_cell(cell.cell_index())
     if total - removed:
         verify(block, name, spec)
     say(f"{name}: {total - removed} shapes, checked", started)
@@ -534,6 +538,8 @@ def main():
             say(f"{name} fill checked", started)
         print_densities("Density", densities(block)[0])
         say(f"Checked {options.input}", started)
+        if options.boxes:
+            write_boxes(block, options.boxes, started)
         return
     if held:
         fail(f"{options.input} already holds {', '.join(held)} fill. Give it the unfilled stream")
@@ -549,6 +555,27 @@ def main():
     options_out.format = "GDS2"
     block.layout.write(options.output, options_out)
     say(f"Wrote {options.output}", started)
+    if options.boxes:
+        write_boxes(block, options.boxes, started)
+
+
+def write_boxes(block, path, started):
+    """Write each metal fill rectangle as its layer and corners in nanometres, one a line."""
+    scale = block.dbu * 1000.0
+    count = 0
+    with open(path, "w") as boxes:
+        for name, number in METALS.items():
+            for shapes in block.shapes([(number, FILLER)]):
+                while not shapes.at_end():
+                    shape = shapes.shape()
+                    if not shape.is_box():
+                        fail(f"a {name} fill shape is not a rectangle: {shape}")
+                    box = shape.bbox().transformed(shapes.trans())
+                    corners = [round(value * scale) for value in (box.left, box.bottom, box.right, box.top)]
+                    boxes.write(f"{name} {' '.join(str(value) for value in corners)}\n")
+                    count += 1
+                    shapes.next()
+    say(f"Wrote {count} metal fill rectangles to {path}", started)
 
 
 def has_fill(block, spec):

@@ -134,15 +134,40 @@ for number, space in ((1, 0.42), (8, 0.42), (10, 0.42), (30, 0.42), (50, 0.42), 
         faults.append("Activ fill comes within 1 um of a cell")
 if not flat(134, 22).is_empty():
     faults.append("fill on TopMetal2")
+tops = [cell.name for cell in layout.top_cells()]
+if tops != ["bokaro_ina"]:
+    faults.append(f"top cells {', '.join(tops)}")
+
+# Compare the rectangles written for the extraction with the metal fill
+if len(sys.argv) > 2:
+    written = {}
+    for line in open(sys.argv[2]):
+        name, *corners = line.split()
+        written.setdefault(name, []).append(tuple(int(value) for value in corners))
+    metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
+    for name, number in metals.items():
+        index = layout.find_layer(number, 22)
+        drawn = []
+        if index is not None:
+            shapes = top.begin_shapes_rec(index)
+            while not shapes.at_end():
+                box = shapes.shape().bbox().transformed(shapes.trans())
+                drawn.append((box.left, box.bottom, box.right, box.top))
+                shapes.next()
+        if sorted(drawn) != sorted(written.get(name, [])):
+            faults.append(f"{len(written.get(name, []))} {name} rectangles written for {len(drawn)} drawn")
 print("\n".join(faults) or "fill keeps the rules")
 sys.exit(1 if faults else 0)
 EOF
 
 # Good layout
-expect pass "Wrote" "fill of a small block" \
-  "$python" scripts/fill.py "$work/good.gds" "$work/good_filled.gds" --threads 2
-expect pass "fill keeps the rules" "rules on the filled small block" \
-  "$python" "$work/inspect.py" "$work/good_filled.gds"
+expect pass "Wrote [0-9]+ metal fill rectangles" "fill of a small block" \
+  "$python" scripts/fill.py "$work/good.gds" "$work/good_filled.gds" --threads 2 --boxes "$work/good.boxes"
+expect pass "fill keeps the rules" "rules and fill rectangles of the filled small block" \
+  "$python" "$work/inspect.py" "$work/good_filled.gds" "$work/good.boxes"
+head -n -1 "$work/good.boxes" > "$work/short.boxes"
+expect fail "rectangles written for" "fill rectangles with one missing" \
+  "$python" "$work/inspect.py" "$work/good_filled.gds" "$work/short.boxes"
 
 # Fill over a wire, made from the good result
 cat > "$work/spoil.py" <<'EOF'
@@ -154,10 +179,14 @@ layout.read(sys.argv[1])
 top = layout.cell("bokaro_ina")
 top.shapes(layout.layer(10, 22)).insert(db.Box(149500, 50000, 150500, 51000))
 layout.write(sys.argv[2])
+layout.create_cell("bokaro_ina_fill_unused").shapes(layout.layer(5, 22)).insert(db.Box(0, 0, 1000, 1000))
+layout.write(sys.argv[3])
 EOF
-"$python" "$work/spoil.py" "$work/good_filled.gds" "$work/spoiled.gds"
+"$python" "$work/spoil.py" "$work/good_filled.gds" "$work/spoiled.gds" "$work/two_tops.gds"
 expect fail "fill on 10/22 overlaps 10/0" "rules on a block with fill over a wire" \
   "$python" "$work/inspect.py" "$work/spoiled.gds"
+expect fail "top cells (bokaro_ina, bokaro_ina_fill_unused|bokaro_ina_fill_unused, bokaro_ina)" \
+  "rules on a block with an unplaced fill cell" "$python" "$work/inspect.py" "$work/two_tops.gds"
 expect fail "no fill on" "rules on the unfilled small block" \
   "$python" "$work/inspect.py" "$work/good.gds"
 expect pass "Checked" "the fill script's own check of the filled small block" \
