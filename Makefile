@@ -32,7 +32,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES = $(wildcard flow/sdc/*.sdc)
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: FORCE synth synth-units scan floorplan grid global-place detail-place place clock-tree global-route detail-route eco final gds fill views power-sources signoff ci-flow check-flow check-floorplan \
+.PHONY: FORCE synth synth-units scan floorplan grid global-place detail-place place clock-tree global-route detail-route routed-fill eco final gds fill views power-sources signoff ci-flow check-flow check-floorplan \
 	check-floorplan-selftest early clean-flow run-tcl ci-checks handoff handoff-selftest fill-selftest pin-map own-checks signoff-run
 
 # Stage keys
@@ -174,11 +174,35 @@ $(FLOW_BUILD)/9_detail_route.odb: $(FLOW_BUILD)/keys/detail_route.key
 
 detail-route: $(FLOW_BUILD)/9_detail_route.odb
 
+# Fill of the routed layout
+# The ECO repairs setup on wires that see the fill, so the routed database is streamed and filled as the final one
+# will be. The stream goes through a flow variant of its own, so that it leaves the final layout's files alone, and
+# only the fill's rectangles are kept.
+ROUTED_VARIANT = routed
+ROUTED_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
+ROUTED_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
+
+$(FLOW_BUILD)/keys/routed_fill.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
+	$(call stage_key,$< flow/stream_def.tcl flow/load.tcl scripts/fill.py,$(ADDITIONAL_GDS))
+
+$(FLOW_BUILD)/9_fill.boxes: $(FLOW_BUILD)/keys/routed_fill.key
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
+	mkdir -p $(ROUTED_RESULTS) $(ROUTED_LOGS)
+	STREAM_STAGE=9_detail_route STREAM_DEF=$(ROUTED_RESULTS)/6_final.def $(OPENROAD) flow/stream_def.tcl \
+	  2>&1 | tee $(LOGS)/9_stream_def.log
+	$(TIME) $(ORFS) FLOW_VARIANT=$(ROUTED_VARIANT) do-gds 2>&1 | tee $(LOGS)/9_gds.log
+	$(TIME) $(PYTHON_EXE) scripts/fill.py $(ROUTED_RESULTS)/6_final.gds $(FLOW_BUILD)/9_filled.gds \
+	  --threads $(NUM_CORES) --boxes $@.new 2>&1 | tee $(LOGS)/9_fill.log
+	mv $@.new $@
+	rm -f $(FLOW_BUILD)/9_filled.gds
+
+routed-fill: $(FLOW_BUILD)/9_fill.boxes
+
 # Timing ECO on the routed wires
 # It repairs what is left on the extracted wires, and copies the routed database through when nothing needs repair.
 # The final stage reads its output.
-$(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
-	$(call stage_key,$< flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
+$(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb $(FLOW_BUILD)/9_fill.boxes FORCE
+	$(call stage_key,$^ flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
 	  $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
 	  $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
 	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
@@ -187,6 +211,8 @@ $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
 # router reads back wrongly.
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/keys/eco.key
 	$(TIME) env EXTRACT_STAGE=9_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
+	$(TIME) env EXTRACT_STAGE=9_detail_route EXTRACT_FILL=$(FLOW_BUILD)/9_fill.boxes $(OPENROAD) flow/extract.tcl \
+	  2>&1 | tee $(LOGS)/10_eco_extract_fill.log
 	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
 
 eco: $(FLOW_BUILD)/10_eco.odb
@@ -210,12 +236,16 @@ final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # Activ, GatPoly and metal fill
-# The fill goes into the streamed layout's top cell alone, and the database keeps none, so the timing views and
-# sign-off's extraction leave its capacitance out. It stands outside the chain to sign-off: the kit's density rules
-# then pass on the filled layout but for the global TopMetal2 minimum, and TopMetal2 belongs to the chip.
-$(FLOW_BUILD)/final_filled.gds: $(FLOW_BUILD)/final.gds scripts/fill.py
+# The fill goes into the streamed layout's top cell alone, and sign-off reads the filled GDS. The database keeps no
+# fill, so sign-off's extraction and the timing views leave its capacitance out, and the fill timing check below
+# times it from the rectangles.
+$(FLOW_BUILD)/keys/fill.key: $(FLOW_BUILD)/final.gds FORCE
+	$(call stage_key,$< scripts/fill.py,)
+
+$(FLOW_BUILD)/final_filled.gds: $(FLOW_BUILD)/keys/fill.key
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
-	$(TIME) $(PYTHON_EXE) scripts/fill.py $< $@ --threads $(NUM_CORES) 2>&1 | tee $(LOGS)/13_fill.log
+	$(TIME) $(PYTHON_EXE) scripts/fill.py $(FLOW_BUILD)/final.gds $@ --threads $(NUM_CORES) \
+	  --boxes $(FLOW_BUILD)/final_fill.boxes 2>&1 | tee $(LOGS)/13_fill.log
 
 fill: $(FLOW_BUILD)/final_filled.gds
 
@@ -282,7 +312,7 @@ early: $(CHECKED)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(FLOW_BUILD)/5_global_place.odb
 
 # Whole sign-off from a clean checkout
-# It rebuilds every stage to the layout, then runs sign-off and the project's own checks. It takes hours, so it
+# It rebuilds every stage to the filled layout, then runs sign-off and the project's own checks. It takes hours, so it
 # runs outside continuous integration. The feed points for the drop analysis are written again first, since they
 # follow the outline. Every check runs even if an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_FULL_OUT ?= build/signoff/full
@@ -295,6 +325,7 @@ own-checks:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory stall-slack || status=1; \
+	$(MAKE) --no-print-directory fill-timing || status=1; \
 	exit $$status
 
 signoff-run:
@@ -302,7 +333,7 @@ signoff-run:
 
 # The own checks need only the final database and netlist, so they run beside sign-off. The views read sign-off's
 # parasitics, and the hand-off its report, so they come after it.
-signoff: gds
+signoff: fill
 	$(MAKE) --no-print-directory power-sources
 	status=0; \
 	$(MAKE) --no-print-directory -j2 --output-sync=target -k signoff-run own-checks || status=1; \

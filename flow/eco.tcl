@@ -43,8 +43,9 @@ proc reuse_pin_access {} {
 remove_fillers
 
 # Read the extracted wires
-# Slow is timed on sign-off's maximum RC, the extraction scaled by ECO_MAX_RC. Fast and typical keep the nominal
-# extraction, and the hold margin covers their shift to sign-off.
+# Slow is timed on sign-off's maximum RC, the extraction scaled by ECO_MAX_RC, with the fill of the routed layout
+# as grounded wires. Sign-off's extraction reads no fill, so the repair leaves setup slack for it. Fast and typical
+# keep the nominal extraction without fill, and the hold margin covers their shift to sign-off.
 # The estimate comes first, so that every net the repair changes is estimated from its placement. Without it,
 # those nets lost their extracted wires and were timed as wire loads, and the repair's own figures read 0.6 ns
 # better than the extraction of its result.
@@ -298,8 +299,9 @@ check_placement
 
 save_stage 10_eco
 
-# Extract and time the result
-# The extractor rewrites the wires into ordered paths, so it runs after the database is saved.
+# Extract and time the result without fill
+# The extractor rewrites the wires into ordered paths, so it runs after the database is saved. The result's own fill
+# is timed after the final stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $build/10_eco

@@ -48,6 +48,19 @@ clock-tree-report stall-slack:
 	done; \
 	exit $$status
 
+# Time the final layout with its fill as grounded wires, setup at slow and hold at fast, one session a corner
+FILL_BOXES ?= $(FLOW_BUILD)/final_fill.boxes
+
+.PHONY: fill-timing
+fill-timing:
+	status=0; \
+	for corner in slow fast; do \
+	  echo "Corner $$corner"; \
+	  CORNERS=$$corner LAYOUT_DB=$(LAYOUT_DB) FILL_BOXES=$(FILL_BOXES) $(OPENROAD) scripts/fill_timing.tcl \
+	    2>&1 | tee $(LOGS)/fill_timing_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # Run the testbench, mutants and coverage through sign-off
 SIGNOFF_CORES ?= $(NUM_CORES)
 

@@ -53,7 +53,7 @@ run_parallel() {
 for tool in openroad sta python3 git sha256sum; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-inputs=("$FLOW_BUILD/final.odb" "$FLOW_BUILD/final.gds" "$SIGNOFF_OUT/report.json" "$SIGNOFF_CONFIG" "${TECH_LEF:?}")
+inputs=("$FLOW_BUILD/final.odb" "$FLOW_BUILD/final_filled.gds" "$SIGNOFF_OUT/report.json" "$SIGNOFF_CONFIG" "${TECH_LEF:?}")
 for corner in $CORNERS; do
   long=$(signoff_corner "$corner")
   inputs+=("$SIGNOFF_OUT/parasitics/$long.spef" "$FLOW_BUILD/views/bokaro_ina_$corner.lib")
@@ -128,7 +128,7 @@ echo "Timed ${#sessions[@]} sessions in $((SECONDS - start)) s"
 
 # Copy the run's own files
 echo "Copying the layout, Liberty views, parasitics and sign-off reports"
-cp "$FLOW_BUILD/final.gds" "$HANDOFF_DIR/gds/bokaro_ina.gds"
+cp "$FLOW_BUILD/final_filled.gds" "$HANDOFF_DIR/gds/bokaro_ina.gds"
 for corner in $CORNERS; do
   long=$(signoff_corner "$corner")
   cp "$FLOW_BUILD/views/bokaro_ina_$corner.lib" "$HANDOFF_DIR/liberty/"

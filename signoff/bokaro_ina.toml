@@ -12,6 +12,9 @@ patience = 3
 # leaves them out too.
 [decks]
 extra_rules = false
+# The density rules run on the filled GDS. The global TopMetal2 minimum (TM2.c) is the chip's, since the block leaves
+# TopMetal2 to it, and it stands in the pending list.
+density = true
 
 # SRAM macros from the kit
 [[macro]]
@@ -117,7 +120,7 @@ reason = "test mode bypasses the synchronizers and the tester holds both resets 
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/final_filled.gds"
 
 # Coverage exclusions
 [[coverage.exclude]]
