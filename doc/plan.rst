@@ -493,10 +493,20 @@ that it added to the worst slew (2.52 to 2.78 ns on the net of ``_203631_``).
 The fast corner stays on the nominal extraction. On the read-back paths into
 ``s_axil_rdata`` the flow read -0.040 ns of hold at fast and sign-off -0.058
 ns, a shift of 0.018 ns, so hold is repaired to 0.05 ns, which leaves about
-0.03 ns at sign-off. Setup is repaired to 0.03 ns at slow: the touched nets
-are timed on estimated wires until they are routed again, and on the closure
-run's routed database the ECO's scaled extraction read the worst setup within
-0.007 ns of sign-off's (-0.13 against -0.123 ns).
+0.03 ns at sign-off.
+
+Setup is repaired with the metal fill in the slow extraction. Sign-off's
+extraction reads no fill, so the routed database is streamed and filled as
+the final GDS will be (``make routed-fill``), and the fill's rectangles are
+added to the ground net for the ECO's slow extraction. A grounded piece of fill
+couples at least as much as a floating one, so this is an upper bound on what
+the fill costs. On the release layout it added 13% to the net capacitance and
+took the worst setup from +0.011 to -0.700 ns (``runs/fill_timing.rst``).
+Setup is repaired to 0.06 ns at slow. The touched nets are timed on estimated
+wires without fill until they are routed again. On the closure run's routed
+database the ECO's scaled extraction read the worst setup within 0.007 ns of
+sign-off's (-0.13 against -0.123 ns), and 13% more capacitance on the few nets
+of a repaired path comes to about 0.04 ns.
 
 The ECO keeps two things out of its repair. OpenROAD counts an antenna diode
 as a fanout load and sign-off does not, so a net that is over the fanout limit

@@ -32,9 +32,7 @@ proc reuse_pin_access {} {
       lappend missing $key
     }
   }
-  if {[llength $missing]} {
-    error "No pin access pattern in the routed database for [lsort -unique $missing]"
-  }
+  return [lsort -unique $missing]
 }
 
 # Remove the fill
@@ -278,7 +276,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 set route_options [list -no_pin_access -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1]
-reuse_pin_access
+
+# Compute pin access again where a new master and orientation has no stored pattern
+# A repair can size a cell up to a master that no placed cell of its orientation uses (sg13g2_a21o_2 flipped, in
+# the first run with the fill), and the router cannot route to it without access points.
+set missing [reuse_pin_access]
+if {[llength $missing]} {
+  puts "ECO: no stored pin access for [join $missing {, }], so the route computes pin access over the block"
+  set route_options [lrange $route_options 1 end]
+}
 detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$route_options
 
 # Repair antennas on the new wires
