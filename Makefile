@@ -202,7 +202,7 @@ routed-fill: $(FLOW_BUILD)/9_fill.boxes
 # It repairs what is left on the extracted wires, and copies the routed database through when nothing needs repair.
 # The final stage reads its output.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb $(FLOW_BUILD)/9_fill.boxes FORCE
-	$(call stage_key,$^ flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
+	$(call stage_key,$(filter-out FORCE,$^) flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
 	  $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
 	  $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
 	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
