@@ -174,75 +174,51 @@ $(FLOW_BUILD)/9_detail_route.odb: $(FLOW_BUILD)/keys/detail_route.key
 
 detail-route: $(FLOW_BUILD)/9_detail_route.odb
 
-# Fill of a routed stage
-# The ECO repairs setup on wires that see the fill, so each routed database that it starts from is streamed and
-# filled as the final one will be. The stream goes through a flow variant of its own, so that it leaves the final
-# layout's files alone, and only the fill's rectangles are kept.
+# Fill of the routed layout
+# The ECO repairs setup on wires that see the fill, so the routed database is streamed and filled as the final one
+# will be. The stream goes through a flow variant of its own, so that it leaves the final layout's files alone, and
+# only the fill's rectangles are kept.
 ROUTED_VARIANT = routed
 ROUTED_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
 ROUTED_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
-FILL_INPUTS = flow/stream_def.tcl flow/load.tcl scripts/fill.py
-
-define fill_stage
-	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
-	mkdir -p $(ROUTED_RESULTS) $(ROUTED_LOGS)
-	STREAM_STAGE=$(1) STREAM_DEF=$(ROUTED_RESULTS)/6_final.def $(OPENROAD) flow/stream_def.tcl \
-	  2>&1 | tee $(LOGS)/$(1)_stream_def.log
-	$(TIME) $(ORFS) FLOW_VARIANT=$(ROUTED_VARIANT) do-gds 2>&1 | tee $(LOGS)/$(1)_gds.log
-	$(TIME) $(PYTHON_EXE) scripts/fill.py $(ROUTED_RESULTS)/6_final.gds $(FLOW_BUILD)/$(1)_filled.gds \
-	  --threads $(NUM_CORES) --boxes $@.new 2>&1 | tee $(LOGS)/$(1)_fill.log
-	mv $@.new $@
-	rm -f $(FLOW_BUILD)/$(1)_filled.gds
-endef
 
 $(FLOW_BUILD)/keys/routed_fill.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
-	$(call stage_key,$< $(FILL_INPUTS),$(ADDITIONAL_GDS))
+	$(call stage_key,$< flow/stream_def.tcl flow/load.tcl scripts/fill.py,$(ADDITIONAL_GDS))
 
 $(FLOW_BUILD)/9_fill.boxes: $(FLOW_BUILD)/keys/routed_fill.key
-	$(call fill_stage,9_detail_route)
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
+	mkdir -p $(ROUTED_RESULTS) $(ROUTED_LOGS)
+	STREAM_STAGE=9_detail_route STREAM_DEF=$(ROUTED_RESULTS)/6_final.def $(OPENROAD) flow/stream_def.tcl \
+	  2>&1 | tee $(LOGS)/9_stream_def.log
+	$(TIME) $(ORFS) FLOW_VARIANT=$(ROUTED_VARIANT) do-gds 2>&1 | tee $(LOGS)/9_gds.log
+	$(TIME) $(PYTHON_EXE) scripts/fill.py $(ROUTED_RESULTS)/6_final.gds $(FLOW_BUILD)/9_filled.gds \
+	  --threads $(NUM_CORES) --boxes $@.new 2>&1 | tee $(LOGS)/9_fill.log
+	mv $@.new $@
+	rm -f $(FLOW_BUILD)/9_filled.gds
 
 routed-fill: $(FLOW_BUILD)/9_fill.boxes
 
-# Timing ECO on the routed wires, in two rounds
-# Each round repairs what is left on the extracted wires with the fill of the database that it starts from, and
-# copies that database through when nothing needs repair. The nets that a round changes are timed on estimates
-# without fill until they are routed again, so the second round starts from the first one's result and its fill,
-# with the larger margin of flow/config.mk. The final stage reads the second round's output.
-ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES)
-ECO_SETTINGS = $(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) $(SETUP_REPAIR_MARGIN) \
-	$(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) \
-	$(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS)
-
-# The wires are extracted in sessions of their own, since the extractor rewrites them into paths that the detailed
-# router reads back wrongly. The arguments are the input stage, its fill, the output stage and the setup margin.
-define eco_round
-	$(TIME) env EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(3)_extract.log
-	$(TIME) env EXTRACT_STAGE=$(1) EXTRACT_FILL=$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(3)_extract_fill.log
-	$(TIME) env ECO_INPUT=$(1) ECO_OUTPUT=$(3) ECO_SETUP_MARGIN=$(4) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3).log
-endef
-
+# Timing ECO on the routed wires
+# It repairs what is left on the extracted wires, and copies the routed database through when nothing needs repair.
+# The final stage reads its output.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb $(FLOW_BUILD)/9_fill.boxes FORCE
-	$(call stage_key,$(filter-out FORCE,$^) $(ECO_SCRIPTS),$(ECO_SETTINGS) $(ECO_SETUP_MARGIN))
+	$(call stage_key,$(filter-out FORCE,$^) flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
+	  $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
+	  $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
+	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
 
+# The wires are extracted in a session of their own, since the extractor rewrites them into paths that the detailed
+# router reads back wrongly.
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/keys/eco.key
-	$(call eco_round,9_detail_route,$(FLOW_BUILD)/9_fill.boxes,10_eco,$(ECO_SETUP_MARGIN))
+	$(TIME) env EXTRACT_STAGE=9_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
+	$(TIME) env EXTRACT_STAGE=9_detail_route EXTRACT_FILL=$(FLOW_BUILD)/9_fill.boxes $(OPENROAD) flow/extract.tcl \
+	  2>&1 | tee $(LOGS)/10_eco_extract_fill.log
+	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
 
-$(FLOW_BUILD)/keys/eco_fill.key: $(FLOW_BUILD)/10_eco.odb FORCE
-	$(call stage_key,$< $(FILL_INPUTS),$(ADDITIONAL_GDS))
-
-$(FLOW_BUILD)/10_fill.boxes: $(FLOW_BUILD)/keys/eco_fill.key
-	$(call fill_stage,10_eco)
-
-$(FLOW_BUILD)/keys/eco_2.key: $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/10_fill.boxes FORCE
-	$(call stage_key,$(filter-out FORCE,$^) $(ECO_SCRIPTS),$(ECO_SETTINGS) $(ECO_SECOND_SETUP_MARGIN))
-
-$(FLOW_BUILD)/10_eco_2.odb: $(FLOW_BUILD)/keys/eco_2.key
-	$(call eco_round,10_eco,$(FLOW_BUILD)/10_fill.boxes,10_eco_2,$(ECO_SECOND_SETUP_MARGIN))
-
-eco: $(FLOW_BUILD)/10_eco_2.odb
+eco: $(FLOW_BUILD)/10_eco.odb
 
 # Final database, netlist, abstract, SPEF and SDC
-$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/10_eco_2.odb FORCE
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call stage_key,$< flow/final.tcl flow/load.tcl $(SDC_FILES),)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/keys/final.key

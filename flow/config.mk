@@ -100,10 +100,6 @@ export ECO_REPAIR_MARGIN = 12
 # again. The trial on a whole run's database read sign-off's slack within 0.007 ns, and the fill adds about 13% to a
 # net's capacitance, which on the few nets of a repaired path comes to about 0.04 ns, so 0.06 ns covers both.
 export ECO_SETUP_MARGIN = 0.06
-# Setup margin of the second round in ns at slow. In the first round with fill the repair read +0.062 ns and the
-# extraction of its routed result with its own fill -0.135 ns, since the nets of resized and new cells lose their
-# extracted wires and are estimated without fill. The second round keeps 0.2 ns for that.
-export ECO_SECOND_SETUP_MARGIN = 0.2
 # Latest clock arrival that the ECO's clock delays may reach, in ns after the earliest register's at slow. It keeps
 # 0.03 ns of the 0.5 ns skew limit of the clock tree's own check.
 export ECO_SKEW_LIMIT = 0.47

@@ -4,9 +4,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 set build $::env(FLOW_BUILD)
 set report_folder $build/reports
-set input $::env(ECO_INPUT)
-set output $::env(ECO_OUTPUT)
-open_stage $input
+open_stage 9_detail_route
 set block [ord::get_db_block]
 set started [clock seconds]
 
@@ -50,7 +48,7 @@ remove_fillers
 # those nets lost their extracted wires and were timed as wire loads, and the repair's own figures read 0.6 ns
 # better than the extraction of its result.
 estimate_parasitics -placement
-set spef $build/$input
+set spef $build/9_detail_route
 read_spef -corner slow $spef.max.spef
 foreach corner {fast typ} {
   read_spef -corner $corner $spef.nominal.spef
@@ -68,7 +66,7 @@ proc report_timing_to {name} {
   report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_count 1 >> $report
   puts [exec head -5 $report]
 }
-report_timing_to ${output}_before
+report_timing_to 10_eco_before
 
 # Record cells and connections
 # A cell counts as changed when its master, location or orientation differs, a net when its pins differ.
@@ -258,8 +256,8 @@ puts "ECO: $changed_cells new or changed cells, [dict size $touched] nets to rou
 # Pass the routed database through when nothing changed
 # The extraction and the fill removal live only in this session, so the input file is copied as it is.
 if {$changed_cells == 0 && [dict size $touched] == 0} {
-  file copy -force $build/$input.odb $build/$output.odb
-  puts "Nothing to repair: $build/$output.odb is a copy of $input.odb"
+  file copy -force $build/9_detail_route.odb $build/10_eco.odb
+  puts "Nothing to repair: $build/10_eco.odb is a copy of 9_detail_route.odb"
   exit
 }
 
@@ -270,7 +268,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_folder/${output}_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_folder/10_eco_congestion.rpt
 
 # Route the nets without wires
 # The detailed router keeps the wires it reads and routes only the nets that have none.
@@ -287,7 +285,7 @@ if {[llength $missing]} {
   puts "ECO: no stored pin access for [join $missing {, }], so the route computes pin access over the block"
   set route_options [lrange $route_options 1 end]
 }
-detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$route_options
+detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$route_options
 
 # Repair antennas on the new wires
 # A round runs as the detailed-route stage's rounds do, with pin access computed again over the block. A diode that
@@ -300,19 +298,19 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr r
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$antenna_options
+  detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$antenna_options
 }
-check_antennas -report_file $report_folder/${output}_antennas.txt
+check_antennas -report_file $report_folder/10_eco_antennas.txt
 check_placement
 
-save_stage $output
+save_stage 10_eco
 
 # Extract and time the result without fill
 # The extractor rewrites the wires into ordered paths, so it runs after the database is saved. The result's own fill
 # is timed after the final stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $build/$output
+set spef $build/10_eco
 write_spef $spef.nominal.spef
 set factor $::env(ECO_MAX_RC)
 adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
@@ -321,6 +319,6 @@ read_spef -corner slow $spef.max.spef
 foreach corner {fast typ} {
   read_spef -corner $corner $spef.nominal.spef
 }
-report_timing_to ${output}_after
+report_timing_to 10_eco_after
 file delete $spef.nominal.spef $spef.max.spef
 puts "ECO: [expr {[clock seconds] - $started}] s"
