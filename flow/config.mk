@@ -96,10 +96,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_MAX_RC = 1.12
 # Slew and capacitance margin in percent for the nets the ECO adds, whose wires are estimated at nominal RC
 export ECO_REPAIR_MARGIN = 12
-# Setup margin in ns at slow. The touched nets are timed on estimated wires without fill until they are routed
-# again. The trial on a whole run's database read sign-off's slack within 0.007 ns, and the fill adds about 13% to a
-# net's capacitance, which on the few nets of a repaired path comes to about 0.04 ns, so 0.06 ns covers both.
-export ECO_SETUP_MARGIN = 0.06
+# Setup margin in ns at slow. The nets of the cells that the repair sizes or adds lose their extracted wires and are
+# estimated from placement and without fill until they are routed again. At 0.06 ns the repair read +0.062 ns and the
+# extraction of its routed result with its own fill -0.135 ns, an error of 0.2 ns, so the margin is that error and the
+# 0.03 ns that the estimate needed without fill, rounded up.
+export ECO_SETUP_MARGIN = 0.25
 # Latest clock arrival that the ECO's clock delays may reach, in ns after the earliest register's at slow. It keeps
 # 0.03 ns of the 0.5 ns skew limit of the clock tree's own check.
 export ECO_SKEW_LIMIT = 0.47
