@@ -8,11 +8,14 @@ on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-Every figure below comes from the sign-off run of commit dd20967, release 1.0,
-except those under Metal fill, which come from the fill of that run's GDS. The
-sign-off verdict of the dd20967 run was PASS, with no check open, and that run
-wrote the views that this page describes. Sign-off did not check metal
-density, and the GDS carries no fill (see Metal fill).
+Every figure below comes from the sign-off run of commit 6a43c3d, the first
+with the metal fill in the flow, and that run wrote the views that this page
+describes. Its sign-off verdict was OPEN, with one item open, the kit's global
+TopMetal2 density rule, which only the chip can meet (see Metal fill). Its
+setup slack does not cover the fill (see Metal fill). Release 1.0 (commit
+dd20967) was signed off without fill and without the density rules. Its
+figures are within rounding of these but for the setup slack at slow, which
+was 0.011 ns.
 
 Views
 -----
@@ -31,8 +34,9 @@ check``, which also fails when a view is missing.
    * - File
      - Contents
    * - ``gds/bokaro_ina.gds``
-     - the layout with the SRAM layouts merged, the file that sign-off's DRC
-       and LVS read (its checksum is held to the sign-off report's)
+     - the layout with the SRAM layouts merged and the fill, the file that
+       sign-off's DRC and LVS read (its checksum is held to the sign-off
+       report's)
    * - ``lef/bokaro_ina.lef``
      - the abstract, described under Pins and Power
    * - ``lef/pins.tsv``
@@ -105,7 +109,7 @@ divider, so that both ports carry the same 40 ns shift clock in phase.
 The block's insertion delay is the mean clock arrival at its registers,
 measured from each port.
 
-.. list-table:: Insertion delay, sign-off run of commit dd20967
+.. list-table:: Insertion delay, sign-off run of commit 6a43c3d
    :header-rows: 1
 
    * - Corner
@@ -219,7 +223,7 @@ The lockup latch (``sg13g2_dllrq_1``) is open while ``s_axil_aclk`` is low and
 adds no shift cycle, so a full load of the chains takes 1,259 shift cycles.
 The last flop of each chain has a reset, so no scan output is unknown after
 reset. A gate-level shift of every chain on the final netlist passed in the
-sign-off run of commit dd20967.
+sign-off run of commit 6a43c3d.
 
 For the test, drive ``test_mode`` high and keep it high, bypass the clock
 divider, and hold both resets inactive. Shift with ``scan_en`` high at 25 MHz.
@@ -255,7 +259,7 @@ The block's static drop was measured with ideal supplies at those crossings
 ``signoff/power_sources.toml``). Budget it apart from the drop in your own
 grid up to the crossings, and add the two.
 
-.. list-table:: Power and drop, sign-off run of commit dd20967
+.. list-table:: Power and drop, sign-off run of commit 6a43c3d
    :header-rows: 1
 
    * - Item
@@ -289,7 +293,7 @@ takes the wires at the slow and fast corners as the nominal capacitance times
 1.12 and 0.88. The slow and fast figures on this page are estimates to that
 extent.
 
-.. list-table:: Sign-off slack, sign-off run of commit dd20967
+.. list-table:: Sign-off slack, sign-off run of commit 6a43c3d
    :header-rows: 1
 
    * - Mode, corner
@@ -297,9 +301,9 @@ extent.
      - Worst hold (ns)
      - Tightest path
    * - ``func``, slow
-     - 0.011
+     - 0.062
      - 0.207
-     - setup in the tracker, into ``u_tracker.down_i[10]``
+     - setup in the tracker, into ``u_tracker.up_i[10]``
    * - ``func``, typical
      - 1.726
      - 0.121
@@ -333,14 +337,13 @@ pins of the ``u_chan_state`` SRAM.
 Metal fill
 ----------
 
-The block carries its own fill on Activ and on Metal1 to TopMetal1, from the
-project's fill step (``make fill``, ``scripts/fill.py``). It reads the
-signed-off GDS and writes ``build/flow/final_filled.gds``. The fill shapes are
-on the kit's filler datatype 22 of each layer, as instances of small cells
-named ``bokaro_ina_fill_*`` directly in the top cell ``bokaro_ina``, and every
-shape is floating. The hand-off of release 1.0 carries the GDS without fill,
-the one that sign-off passed, so you must take the filled GDS from ``make
-fill`` on that same layout.
+The block carries its own fill on Activ and on Metal1 to TopMetal1, and the
+GDS of the hand-off is the filled one that sign-off's DRC and LVS read. The
+fill step (``make fill``, ``scripts/fill.py``) reads the streamed layout and
+writes ``build/flow/final_filled.gds``. The fill shapes are on the kit's
+filler datatype 22 of each layer, as instances of small cells named
+``bokaro_ina_fill_*`` directly in the top cell ``bokaro_ina``, and every shape
+is floating. The file has one top cell, ``bokaro_ina``.
 
 Activ fill lies only outside the outlines of the standard cells and the SRAM
 macros, at least 1.1 um from them. Metal fill lies wherever the kit's spacing
@@ -353,13 +356,13 @@ GatPoly gets no fill, because Activ fill takes the little room outside the
 cells, and GatPoly meets its rule without it. The abstract already covers
 Metal1 to TopMetal1 over the whole block, so the fill changes nothing in it.
 
-The block puts nothing on TopMetal2, which is yours. Sign-off's DRC with the
-kit's density rules, run on the filled GDS of the release layout, passed every
-rule but TM2.c, the global TopMetal2 minimum of 25%, and LVS passed on it too
-(``runs/fill.rst``). Your straps and fill on TopMetal2 over the block have to
-bring that layer up.
+The block puts nothing on TopMetal2, which is yours. Sign-off runs the kit's
+density rules on the filled GDS, and every one of them passed but TM2.c, the
+global TopMetal2 minimum of 25%, which stands in the block's pending list for
+that reason. Your straps and fill on TopMetal2 over the block have to bring
+that layer up.
 
-.. list-table:: Density of the release layout's GDS, before and after ``make fill`` from the fill step's own measure
+.. list-table:: Density of the GDS before and after the fill, from the fill step's own measure
    :header-rows: 1
 
    * - Layer
@@ -375,7 +378,7 @@ bring that layer up.
    * - GatPoly
      - 17.38%
      - 17.38%
-     - 16.96 to 18.50%
+     - 16.95 to 18.50%
      - 15% or more
    * - Metal1
      - 28.21%
@@ -394,8 +397,8 @@ bring that layer up.
      - as Metal1
    * - Metal4
      - 12.88%
-     - 42.24%
-     - 34.59 to 44.00%
+     - 42.23%
+     - 34.58 to 44.00%
      - as Metal1
    * - Metal5
      - 6.16%
@@ -413,11 +416,32 @@ bring that layer up.
      - 0%
      - 25 to 70%
 
-Neither the flow's timing nor sign-off's saw the fill. Both extract the
-database, which holds none, so the coupling of the fill to the block's wires
-is not in the slack, in the Liberty views or in the SPEF that the hand-off
-carries. The fill keeps its larger clearances on Metal4 and Metal5 to limit
-that coupling. Its effect on the slack has not been measured. A rough upper
-bound, with the fill taken as grounded, is about 450 pF added against 682 pF
-of net capacitance (``runs/fill.rst``), so you should not take the block's
-0.011 ns of setup slack to cover the fill.
+Sign-off's timing does not see the fill. Its extraction reads the database,
+which holds none, and it reads no fill even where the database has some
+(``runs/fill_timing.rst``). So the SPEF, the Liberty views and the timing
+reports of the hand-off are without fill. The flow accounts for the fill in
+two places instead. The ECO repairs setup on an extraction of the routed
+layout with its fill tied to ground, and ``make fill-timing`` times the final
+layout with its own fill tied to ground, at sign-off's capacitance scaling. A
+grounded piece of fill couples at least as much as a floating one, so these
+figures bound what the floating fill costs. On the release layout the fill
+added 89 pF (13%) to the 681 pF of net capacitance.
+
+.. list-table:: Worst slack in ``func`` with the fill tied to ground, run of commit 6a43c3d
+   :header-rows: 1
+
+   * - Check
+     - Without fill (sign-off)
+     - With the fill on ground
+   * - Setup at slow
+     - 0.062 ns
+     - -0.135 ns, 15 endpoints below zero
+   * - Hold at fast
+     - 0.022 ns
+     - 0.055 ns
+
+The 15 endpoints are in the tracker loop and its neighbours. So you should not
+take the block's setup slack to cover its fill: with the fill on ground, the
+tracker loop misses by up to 0.135 ns at slow, and how much of that the
+floating fill leaves has not been measured. Your TopMetal2 over the block is
+in none of these figures.

@@ -506,7 +506,13 @@ Setup is repaired to 0.06 ns at slow. The touched nets are timed on estimated
 wires without fill until they are routed again. On the closure run's routed
 database the ECO's scaled extraction read the worst setup within 0.007 ns of
 sign-off's (-0.13 against -0.123 ns), and 13% more capacitance on the few nets
-of a repaired path comes to about 0.04 ns.
+of a repaired path was taken to come to about 0.04 ns. In the first run with
+fill that estimate proved too small. The repair read +0.062 ns, and the
+extraction of its routed result with its own fill read -0.135 ns in the
+tracker loop, because the nets of every cell that the repair sizes or adds
+lose their extracted wires. A second round on the first one's result and its
+fill was tried and stopped inside the repair (``runs/fill_timing.rst``), so
+setup with the fill is not met.
 
 The ECO keeps two things out of its repair. OpenROAD counts an antenna diode
 as a fanout load and sign-off does not, so a net that is over the fanout limit

@@ -136,7 +136,9 @@ database, with ``[decks] density = true`` in a copy of the configuration:
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
 
 TM2.c is the global TopMetal2 minimum, which the block leaves to the chip, so
-the project's configuration does not turn density on. An earlier version of
+the project's configuration did not turn density on at the time. It now does,
+with TM2.c in the pending list and the fill in the chain
+(``runs/fill_timing.rst``). An earlier version of
 the script (commit abc534f, 0.42 um and 0.6 um on Metal4 and Metal5) gave the
 same result on the same GDS: DRC failed on TM2.c alone and LVS passed.
 
@@ -157,15 +159,10 @@ Not checked
 - The kit's extra rules on fill (AFil.a, AFil.b, MFil.a1, MFil.b, TM1Fil.a and
   TM1Fil.b, among others). The fill keeps them by construction and the
   script's check measures widths and spaces, but the extra deck did not run.
-- The effect of the fill on timing. The flow's and sign-off's extractions
-  read the database, which holds no fill. An estimate on the GDS of the run of
-  c60ed6b weighted the length of signal wire beside, under and over fill with
-  the kit's RCX table, taking the fill as grounded. It gives an upper bound of
-  about 450 pF added, against 682 pF of net capacitance in that run's
-  extraction (522 pF before the larger Metal4 and Metal5 clearances). Floating
-  fill adds less, but how much was not measured on any net or path, and Metal1
-  fill beside cell pins is not in the estimate. With 0.011 ns of setup slack,
-  the sign-off timing should not be taken to cover the fill.
+- The effect of the fill on timing, at the time of this record. It was
+  measured later with the fill tied to ground (``runs/fill_timing.rst``),
+  which added 89 pF to 681 pF of net capacitance, far below the by-hand upper
+  bound of about 450 pF made here on the GDS of the run of c60ed6b.
 - Fill over the SRAMs on Metal5 and TopMetal1, which lies outside their
   characterization.
 - The kit's grid checks, run by hand on the development GDS, gave 3,072

@@ -47,6 +47,11 @@ RTL 2411f48, c60ed6b          ECO             -0.61     -11.80    0.05       n/a
 RTL 2411f48, 80d327f          global route    -0.23     -4.74     0.10       0         n/a  n/a              closure_run_2.rst
 RTL 2411f48, 23ae5eb          ECO             0.00      0.00      0.05       n/a       0    n/a              closure_run_2.rst
 RTL 2411f48, 23ae5eb          final, GDS      0.21      0.00      0.05       0         0    n/a              closure_run_2.rst
+release layout, fill on VSS   final, GDS      -0.700    -16.26    0.055      n/a       n/a  n/a              fill_timing.rst
+RTL 2411f48, 6a43c3d          ECO with fill   0.06      0.00      0.05       n/a       0    n/a              fill_timing.rst
+RTL 2411f48, 6a43c3d          final, GDS      0.21      0.00      0.05       0         0    1,591,038        fill_timing.rst
+6a43c3d, final fill on VSS    final, GDS      -0.135    -0.87     0.055      n/a       n/a  n/a              fill_timing.rst
+RTL 2411f48, 3a8d606          second ECO      -0.14     -0.94     0.05       n/a       n/a  n/a              fill_timing.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -55,6 +60,10 @@ floor fix row is a placement trial of the RTL after the floor correction, on 3 t
 before any repair, so their slack is dominated by unbuffered high-fanout nets. The
 development netlist had the block's ports and SRAMs and served to bring up the scripts before the RTL was complete.
 It is not in the repository.
+
+The rows with the fill on VSS are ``make fill-timing``, with sign-off's capacitance scaling and the fill tied to
+ground, an upper bound for floating fill. The ECO row of 6a43c3d is the ECO's own extraction without fill after its
+route, and the second ECO row is that round's reading before its repair stopped (RSZ-0074).
 
 The chip-top views of the clean run of 8ddf54f, and the density of its GDS with and without a fill trial, are in
 handoff_views.rst.
