@@ -10,9 +10,9 @@ Sign-off's extraction reads no fill
 
 The release GDS was filled by ``scripts/fill.py`` (commit 2f1fc8a, 4 threads,
 582 s), and its 608,064 metal fill rectangles were added to a copy of the
-release database as ``dbFill`` objects. Sign-off's timing group, run on that
-copy from a copy of the configuration, extracted exactly what it extracts
-without them:
+release database as ``dbFill`` objects. Sign-off's timing group was started
+on that copy from a copy of the configuration and stopped once its extraction
+had run. The extraction came out exactly as without them:
 
 .. code-block:: text
 
@@ -22,15 +22,16 @@ without them:
 So the fill cannot reach sign-off's timing through the database. The
 extractor does read supply wires as grounded neighbours, so
 ``flow/fill_wires.tcl`` adds the rectangles to VSS as special wires, in the
-session only. That times the fill as if it were tied to ground, which is an
-upper bound for fill that floats, since a floating piece can only couple less
-than a grounded one.
+session only. That times the fill as if it were tied to ground. Grounding a
+conductor can only raise the capacitance of the wires around it, so within
+the extractor's model this is an upper bound for fill that floats.
 
 Effect on the release layout
 ----------------------------
 
-The project's RCX run on the release database, without and with the fill on
-ground, gave the following nominal net capacitance. Each layer's row has the
+OpenROAD's extraction of the release database, with sign-off's rules file and
+via resistances, without and with the fill on ground, gave the following
+nominal net capacitance. Each layer's row has the
 fill of that layer alone.
 
 ==================  ==================  ========
