@@ -8,14 +8,12 @@ on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-Every figure below comes from the sign-off run of commit 6a43c3d, the first
-with the metal fill in the flow, and that run wrote the views that this page
-describes. Its sign-off verdict was OPEN, with one item open, the kit's global
-TopMetal2 density rule, which only the chip can meet (see Metal fill). Its
-setup slack does not cover the fill (see Metal fill). Release 1.0 (commit
-dd20967) was signed off without fill and without the density rules. Its
-figures are within rounding of these but for the setup slack at slow, which
-was 0.011 ns.
+Every figure below comes from the sign-off run of commit 36bcda4, with the
+metal fill in the flow, and that run wrote the views that this page describes.
+Its sign-off verdict was OPEN, with one item open, the kit's global TopMetal2
+density rule, which only the chip can meet (see Metal fill). Release 1.0
+(commit dd20967) was signed off without fill and without the density rules,
+with 0.011 ns of setup slack at slow.
 
 Views
 -----
@@ -109,23 +107,23 @@ divider, so that both ports carry the same 40 ns shift clock in phase.
 The block's insertion delay is the mean clock arrival at its registers,
 measured from each port.
 
-.. list-table:: Insertion delay, sign-off run of commit 6a43c3d
+.. list-table:: Insertion delay, sign-off run of commit 36bcda4
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``s_axil_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 1.875
+     - 1.874
      - 2.486
    * - typical (1.2 V, 25 C)
-     - 1.217
+     - 1.216
      - 1.586
    * - fast (1.32 V, -40 C)
      - 0.844
      - 1.111
 
-The port registers of ``clk`` lie within 0.241 ns of that mean at the slow
+The port registers of ``clk`` lie within 0.243 ns of that mean at the slow
 corner, and those of ``s_axil_aclk`` within 0.014 ns.
 
 Port budgets
@@ -162,9 +160,9 @@ The project's own constraints state the budgets against the register nearest
 the mean arrival. In the shipped SDC files each budget is a plain number from
 the clock port instead, the budget plus that register's late arrival for
 setup and its early arrival for hold, so each mode has one file a corner. At
-the slow corner the ``clk`` register arrives at 1.969 ns late and 1.7815 ns
-early, so the burst inputs get a maximum input delay of 5.369 ns and a minimum
-of 1.7815 ns. ``make handoff`` times the shipped netlist with the shipped SDC
+the slow corner the ``clk`` register arrives at 1.968 ns late and 1.7806 ns
+early, so the burst inputs get a maximum input delay of 5.368 ns and a minimum
+of 1.7806 ns. ``make handoff`` times the shipped netlist with the shipped SDC
 and fails unless its worst setup and hold slacks match sign-off's to 1 ps at
 every mode and corner.
 
@@ -223,7 +221,7 @@ The lockup latch (``sg13g2_dllrq_1``) is open while ``s_axil_aclk`` is low and
 adds no shift cycle, so a full load of the chains takes 1,259 shift cycles.
 The last flop of each chain has a reset, so no scan output is unknown after
 reset. A gate-level shift of every chain on the final netlist passed in the
-sign-off run of commit 6a43c3d.
+sign-off run of commit 36bcda4.
 
 For the test, drive ``test_mode`` high and keep it high, bypass the clock
 divider, and hold both resets inactive. Shift with ``scan_en`` high at 25 MHz.
@@ -259,13 +257,13 @@ The block's static drop was measured with ideal supplies at those crossings
 ``signoff/power_sources.toml``). Budget it apart from the drop in your own
 grid up to the crossings, and add the two.
 
-.. list-table:: Power and drop, sign-off run of commit 6a43c3d
+.. list-table:: Power and drop, sign-off run of commit 36bcda4
    :header-rows: 1
 
    * - Item
      - Value
    * - Power, workload run, ``func``, typical corner
-     - 108.9 mW
+     - 109.0 mW
    * - of which clock network
      - 41.2 mW
    * - of which SRAMs
@@ -293,7 +291,7 @@ takes the wires at the slow and fast corners as the nominal capacitance times
 1.12 and 0.88. The slow and fast figures on this page are estimates to that
 extent.
 
-.. list-table:: Sign-off slack, sign-off run of commit 6a43c3d
+.. list-table:: Sign-off slack, sign-off run of commit 36bcda4
    :header-rows: 1
 
    * - Mode, corner
@@ -301,20 +299,20 @@ extent.
      - Worst hold (ns)
      - Tightest path
    * - ``func``, slow
-     - 0.062
+     - 0.168
      - 0.207
-     - setup in the tracker, into ``u_tracker.up_i[10]``
+     - setup in the tracker, into ``u_tracker.gain_q[8]``
    * - ``func``, typical
-     - 1.726
+     - 1.800
      - 0.121
      - hold into the scan input of
        ``u_spectrum_engine.u_fft.u_stage1.out_sample[13]``
    * - ``func``, fast
-     - 2.543
-     - 0.022
+     - 2.588
+     - 0.023
      - hold on register read-back into ``s_axil_rdata[26]``
    * - ``shift``, slow
-     - 17.490
+     - 17.491
      - 0.207
      - hold as in ``func``
    * - ``shift``, typical
@@ -322,15 +320,15 @@ extent.
      - 0.121
      - hold as in ``func``
    * - ``shift``, fast
-     - 18.794
-     - 0.022
+     - 18.795
+     - 0.023
      - hold as in ``func``
 
 Every slack, slew and capacitance check passed in both modes at every corner,
 and so did recovery, removal, pulse width and fanout. Every port met its
 budget. In ``func`` at the slow corner the tightest input is ``m_rec_tready``
-with 0.352 ns to spare, and the tightest output ``s_burst_tready`` with
-1.556 ns. At the slow corner the slew closest to its limit is 0.485 ns against
+with 0.475 ns to spare, and the tightest output ``s_burst_tready`` with
+1.555 ns. At the slow corner the slew closest to its limit is 0.485 ns against
 0.595 ns, and the load closest to its limit is 60.3 fF against 64 fF, both on
 pins of the ``u_chan_state`` SRAM.
 
@@ -352,6 +350,8 @@ Metal1 to Metal3, 0.7 um on Metal4, 1 um on Metal5 and 3.1 um on TopMetal1,
 and the same from the die's edge, so your shapes outside the block meet the
 fill rules against it as they meet them against the edge. Over the SRAMs it
 fills only Metal5 and TopMetal1, since the SRAMs draw on Metal1 to Metal4.
+That fill lies outside the SRAMs' characterization, and neither sign-off nor
+``make fill-timing`` sees it inside their models.
 GatPoly gets no fill, because Activ fill takes the little room outside the
 cells, and GatPoly meets its rule without it. The abstract already covers
 Metal1 to TopMetal1 over the whole block, so the fill changes nothing in it.
@@ -362,7 +362,7 @@ global TopMetal2 minimum of 25%, which stands in the block's pending list for
 that reason. Your straps and fill on TopMetal2 over the block have to bring
 that layer up.
 
-.. list-table:: Density of the GDS before and after the fill, from the fill step's own measure
+.. list-table:: Density of the GDS of the run of commit 36bcda4 before and after the fill, from the fill step's own measure
    :header-rows: 1
 
    * - Layer
@@ -371,9 +371,9 @@ that layer up.
      - 800 um windows after
      - Kit's rules
    * - Activ
-     - 32.16%
-     - 37.19%
-     - 34.24 to 38.51%
+     - 32.18%
+     - 37.21%
+     - 34.29 to 38.52%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
      - 17.38%
@@ -381,29 +381,29 @@ that layer up.
      - 16.95 to 18.50%
      - 15% or more
    * - Metal1
-     - 28.21%
-     - 45.20%
+     - 28.23%
+     - 45.19%
      - 43.95 to 46.05%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 13.64%
-     - 36.51%
-     - 32.30 to 37.43%
+     - 13.66%
+     - 36.47%
+     - 32.30 to 37.38%
      - as Metal1
    * - Metal3
-     - 16.67%
-     - 38.94%
-     - 34.91 to 40.77%
+     - 16.70%
+     - 38.92%
+     - 34.90 to 40.72%
      - as Metal1
    * - Metal4
-     - 12.88%
-     - 42.23%
-     - 34.58 to 44.00%
+     - 12.87%
+     - 42.25%
+     - 34.62 to 44.06%
      - as Metal1
    * - Metal5
-     - 6.16%
-     - 42.46%
-     - 36.37 to 44.92%
+     - 6.14%
+     - 42.47%
+     - 36.38 to 44.92%
      - as Metal1
    * - TopMetal1
      - 5.72%
@@ -427,21 +427,18 @@ grounded piece of fill couples at least as much as a floating one, so these
 figures bound what the floating fill costs. On the release layout the fill
 added 89 pF (13%) to the 681 pF of net capacitance.
 
-.. list-table:: Worst slack in ``func`` with the fill tied to ground, run of commit 6a43c3d
+.. list-table:: Worst slack in ``func`` with the fill tied to ground, run of commit 36bcda4
    :header-rows: 1
 
    * - Check
      - Without fill (sign-off)
      - With the fill on ground
    * - Setup at slow
-     - 0.062 ns
-     - -0.135 ns, 15 endpoints below zero
+     - 0.168 ns
+     - 0.006 ns
    * - Hold at fast
-     - 0.022 ns
-     - 0.055 ns
+     - 0.023 ns
+     - 0.057 ns
 
-The 15 endpoints are in the tracker loop and its neighbours. So you should not
-take the block's setup slack to cover its fill: with the fill on ground, the
-tracker loop misses by up to 0.135 ns at slow, and how much of that the
-floating fill leaves has not been measured. Your TopMetal2 over the block is
-in none of these figures.
+So the block's setup slack covers its own fill, by 6 ps at the bound, in the
+tracker loop. Your TopMetal2 over the block is in none of these figures.

@@ -502,17 +502,15 @@ added to the ground net for the ECO's slow extraction. A grounded piece of fill
 couples at least as much as a floating one, so this is an upper bound on what
 the fill costs. On the release layout it added 13% to the net capacitance and
 took the worst setup from +0.011 to -0.700 ns (``runs/fill_timing.rst``).
-Setup is repaired to 0.06 ns at slow. The touched nets are timed on estimated
-wires without fill until they are routed again. On the closure run's routed
-database the ECO's scaled extraction read the worst setup within 0.007 ns of
-sign-off's (-0.13 against -0.123 ns), and 13% more capacitance on the few nets
-of a repaired path was taken to come to about 0.04 ns. In the first run with
-fill that estimate proved too small. The repair read +0.062 ns, and the
-extraction of its routed result with its own fill read -0.135 ns in the
-tracker loop, because the nets of every cell that the repair sizes or adds
-lose their extracted wires. A second round on the first one's result and its
-fill was tried and stopped inside the repair (``runs/fill_timing.rst``), so
-setup with the fill is not met.
+Setup is repaired to 0.25 ns at slow. The nets of every cell that the repair
+sizes or adds lose their extracted wires and are estimated from placement and
+without fill until they are routed again. With a margin of 0.06 ns the repair
+read +0.062 ns and the extraction of its routed result with its own fill
+-0.135 ns, an error of 0.2 ns. The margin is that error and the 0.03 ns that
+the estimate needed before the fill. With it the repair read +0.239 ns and the
+routed result +0.006 ns with its fill on ground (``runs/fill_timing.rst``). A
+second round on the first one's result and fill was tried and stopped inside
+the repair (RSZ-0074), so the ECO runs once.
 
 The ECO keeps two things out of its repair. OpenROAD counts an antenna diode
 as a fanout load and sign-off does not, so a net that is over the fanout limit

@@ -169,45 +169,96 @@ the first round added, and all three lie inside its guides, so stale guides
 are not the cause. The fault sits in the repair's rebuffering from the
 incremental global route. A whole run again from the first round takes about
 1.8 hours, so the flow went back to the one round of 6a43c3d (commit 24aff7e),
-whose run is the one recorded here.
+whose run is the one recorded above.
+
+Margin of 0.25 ns
+-----------------
+
+The first round's error was 0.2 ns, so commit a131986 raised the ECO's setup
+margin from 0.06 to 0.25 ns, that error and the 0.03 ns that the estimate
+needed before the fill, rounded up. ``make signoff`` ran again at commit
+36bcda4, whose later changes are documents and the pending list, and reused
+the routed database and its fill, whose keys were unchanged. The ECO now did
+more:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 229 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 59 buffers.
+   [INFO RSZ-0051] Resized 206 instances: 206 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 98 instances.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   Clock delay: u_tracker.gain_q\[13\]$_SDFFE_PP0P_, capture 0.232 to 0.328, launch 0.371 to 0.264, clock at 2.140 ns
+   Clock delay: u_tracker.gain_q\[4\]$_SDFFE_PP0P_, capture 0.248 to 0.344, launch 0.446 to 0.337, clock at 2.140 ns
+   Clock delay: 2 buffers, latest clock allowed at 2.284 ns
+   ECO: 282 new or changed cells, 760 nets to route again
+
+The repair stopped at +0.204 ns with 4 endpoints short of the margin, the
+worst of them a clock-gate enable of the FFT, so the clock-delay step ran in a
+route for the first time. It put one buffer each on the clocks of
+``u_tracker.gain_q[13]`` and ``gain_q[4]``, and a second repair reached
++0.239 ns. The route needed one antenna round and
+ended with no violation, in 1,579 s in all. Sign-off again gave SIGNOFF OPEN
+with TM2.c alone, and every project check passed, the fill check too:
+
+.. code-block:: text
+
+   Worst setup slack at slow with the fill grounded: 0.006 ns, 0 endpoints below zero, total 0.000 ns
+   FILL-TIMING PASS: setup at slow
+   Worst hold slack at fast with the fill grounded: 0.057 ns, 0 endpoints below zero, total 0.000 ns
+   FILL-TIMING PASS: hold at fast
+
+This time the repair's +0.239 ns came out at +0.006 ns with the fill, an error
+of 0.23 ns, about the first round's. The clock tree's skew at slow stayed
+within its limit (0.455 ns against 0.5 ns).
 
 Results
 -------
 
-.. list-table:: Release run against the first run with fill in the chain
+.. list-table:: Release run against the runs with fill in the chain
    :header-rows: 1
 
    * - Figure
      - Release, dd20967
-     - 6a43c3d
+     - 6a43c3d, margin 0.06 ns
+     - 36bcda4, margin 0.25 ns
    * - Sign-off verdict
      - PASS, density not checked
+     - OPEN, TM2.c alone
      - OPEN, TM2.c alone
    * - Setup at slow, without fill (sign-off)
      - +0.011 ns
      - +0.062 ns
+     - +0.168 ns
    * - Hold at fast, without fill (sign-off)
      - +0.022 ns
      - +0.022 ns
+     - +0.023 ns
    * - Setup at slow, fill on ground (``make fill-timing``)
      - -0.700 ns, 70 endpoints
      - -0.135 ns, 15 endpoints
+     - +0.006 ns
    * - Hold at fast, fill on ground
      - +0.055 ns
      - +0.055 ns
+     - +0.057 ns
    * - Stall to its enables, setup at slow
      - +0.739 ns
      - +1.260 ns
+     - +1.438 ns
    * - Cell area
      - 1,590,813 um²
      - 1,591,038 um²
+     - 1,592,922 um²
 
 Not checked
 -----------
 
 - How much of the grounded fill's delay the floating fill leaves. The
   extractor has no floating conductors, so every figure with fill is an
-  upper bound, and the miss of -0.135 ns may or may not remain.
+  upper bound.
 - The fill's effect on the SPEF and Liberty views of the hand-off, which are
   without fill.
-- A second ECO round that routes. The one tried stopped with RSZ-0074.
+- The cause of RSZ-0074 in the second round, which is no longer in the flow.
+- Timing with the fill in the shift mode, which has over 17 ns of setup slack
+  without it.

@@ -52,6 +52,9 @@ RTL 2411f48, 6a43c3d          ECO with fill   0.06      0.00      0.05       n/a
 RTL 2411f48, 6a43c3d          final, GDS      0.21      0.00      0.05       0         0    1,591,038        fill_timing.rst
 6a43c3d, final fill on VSS    final, GDS      -0.135    -0.87     0.055      n/a       n/a  n/a              fill_timing.rst
 RTL 2411f48, 3a8d606          second ECO      -0.14     -0.94     0.05       n/a       n/a  n/a              fill_timing.rst
+RTL 2411f48, 36bcda4          ECO with fill   0.16      0.00      0.05       n/a       0    n/a              fill_timing.rst
+RTL 2411f48, 36bcda4          final, GDS      0.36      0.00      0.06       0         0    1,592,922        fill_timing.rst
+36bcda4, final fill on VSS    final, GDS      0.006     0.00      0.057      n/a       n/a  n/a              fill_timing.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -63,7 +66,8 @@ It is not in the repository.
 
 The rows with the fill on VSS are ``make fill-timing``, with sign-off's capacitance scaling and the fill tied to
 ground, an upper bound for floating fill. The ECO row of 6a43c3d is the ECO's own extraction without fill after its
-route, and the second ECO row is that round's reading before its repair stopped (RSZ-0074).
+route, and the second ECO row is that round's reading before its repair stopped (RSZ-0074). The ECO of 6a43c3d
+repaired setup to a margin of 0.06 ns, that of 36bcda4 to 0.25 ns.
 
 The chip-top views of the clean run of 8ddf54f, and the density of its GDS with and without a fill trial, are in
 handoff_views.rst.
