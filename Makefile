@@ -177,13 +177,31 @@ detail-route: $(FLOW_BUILD)/9_detail_route.odb
 # Fill of the routed layout
 # The ECO repairs setup on wires that see the fill, so the routed database is streamed and filled as the final one
 # will be. The stream goes through a flow variant of its own, so that it leaves the final layout's files alone, and
-# only the fill's rectangles are kept.
+# only the fill's rectangles are kept. The fill is timing-aware: a first fill is timed on the database, and the
+# second keeps a larger space from the wires of the paths that came within CRITICAL_WINDOW of their limit.
 ROUTED_VARIANT = routed
 ROUTED_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
 ROUTED_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
+FILL_INPUTS = scripts/fill.py flow/critical_nets.tcl flow/fill_wires.tcl flow/load.tcl flow/sdc/func.sdc
+
+# timing_aware_fill GDS DATABASE OUTPUT PREFIX: fill GDS twice into OUTPUT, timing DATABASE with the first fill, and
+# leave the second fill's rectangles in PREFIX.boxes and the near-critical wires in PREFIX_critical.boxes
+define timing_aware_fill
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
+	$(TIME) $(PYTHON_EXE) scripts/fill.py $(1) $(4)_first.gds --threads $(NUM_CORES) --boxes $(4)_first.boxes \
+	  2>&1 | tee $(LOGS)/$(notdir $(4))_first.log
+	rm -f $(4)_first.gds
+	$(TIME) env LAYOUT_DB=$(2) FILL_BOXES=$(4)_first.boxes CRITICAL_BOXES=$(4)_critical.boxes \
+	  $(OPENROAD_SLOW) flow/critical_nets.tcl 2>&1 | tee $(LOGS)/$(notdir $(4))_critical.log
+	$(TIME) $(PYTHON_EXE) scripts/fill.py $(1) $(3) --threads $(NUM_CORES) --avoid $(4)_critical.boxes \
+	  --boxes $(4).boxes.new 2>&1 | tee $(LOGS)/$(notdir $(4)).log
+	mv $(4).boxes.new $(4).boxes
+	rm -f $(4)_first.boxes
+endef
+OPENROAD_SLOW = env CORNERS=slow CRITICAL_WINDOW=$(CRITICAL_WINDOW) $(OPENROAD)
 
 $(FLOW_BUILD)/keys/routed_fill.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
-	$(call stage_key,$< flow/stream_def.tcl flow/load.tcl scripts/fill.py,$(ADDITIONAL_GDS))
+	$(call stage_key,$< flow/stream_def.tcl $(FILL_INPUTS),$(ADDITIONAL_GDS) $(CRITICAL_WINDOW))
 
 $(FLOW_BUILD)/9_fill.boxes: $(FLOW_BUILD)/keys/routed_fill.key
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
@@ -191,9 +209,7 @@ $(FLOW_BUILD)/9_fill.boxes: $(FLOW_BUILD)/keys/routed_fill.key
 	STREAM_STAGE=9_detail_route STREAM_DEF=$(ROUTED_RESULTS)/6_final.def $(OPENROAD) flow/stream_def.tcl \
 	  2>&1 | tee $(LOGS)/9_stream_def.log
 	$(TIME) $(ORFS) FLOW_VARIANT=$(ROUTED_VARIANT) do-gds 2>&1 | tee $(LOGS)/9_gds.log
-	$(TIME) $(PYTHON_EXE) scripts/fill.py $(ROUTED_RESULTS)/6_final.gds $(FLOW_BUILD)/9_filled.gds \
-	  --threads $(NUM_CORES) --boxes $@.new 2>&1 | tee $(LOGS)/9_fill.log
-	mv $@.new $@
+	$(call timing_aware_fill,$(ROUTED_RESULTS)/6_final.gds,$(FLOW_BUILD)/9_detail_route.odb,$(FLOW_BUILD)/9_filled.gds,$(FLOW_BUILD)/9_fill)
 	rm -f $(FLOW_BUILD)/9_filled.gds
 
 routed-fill: $(FLOW_BUILD)/9_fill.boxes
@@ -236,16 +252,14 @@ final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # Activ, GatPoly and metal fill
-# The fill goes into the streamed layout's top cell alone, and sign-off reads the filled GDS. The database keeps no
-# fill, so sign-off's extraction and the timing views leave its capacitance out, and the fill timing check below
-# times it from the rectangles.
-$(FLOW_BUILD)/keys/fill.key: $(FLOW_BUILD)/final.gds FORCE
-	$(call stage_key,$< scripts/fill.py,)
+# The fill goes into the streamed layout's top cell alone, and sign-off reads the filled GDS. It is timing-aware, as
+# the routed layout's is. The database keeps no fill, so sign-off's extraction and the timing views leave its
+# capacitance out, and the fill timing check below times it from the rectangles.
+$(FLOW_BUILD)/keys/fill.key: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb FORCE
+	$(call stage_key,$(filter-out FORCE,$^) $(FILL_INPUTS),$(CRITICAL_WINDOW))
 
 $(FLOW_BUILD)/final_filled.gds: $(FLOW_BUILD)/keys/fill.key
-	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
-	$(TIME) $(PYTHON_EXE) scripts/fill.py $(FLOW_BUILD)/final.gds $@ --threads $(NUM_CORES) \
-	  --boxes $(FLOW_BUILD)/final_fill.boxes 2>&1 | tee $(LOGS)/13_fill.log
+	$(call timing_aware_fill,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/final.odb,$@,$(FLOW_BUILD)/final_fill)
 
 fill: $(FLOW_BUILD)/final_filled.gds
 

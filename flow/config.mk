@@ -108,6 +108,12 @@ export ECO_SKEW_LIMIT = 0.47
 # read-back paths into s_axil_rdata
 export ECO_HOLD_MARGIN = 0.05
 
+# Timing-aware fill
+# The fill keeps a larger space from the wires of paths whose setup slack at slow, with a first fill on ground, is
+# below this window in ns. The window and the spaces (scripts/fill.py) are derived in the specification's floorplan
+# section.
+export CRITICAL_WINDOW = 0.3
+
 # Drop analysis
 # The chip's TopMetal2 straps over the block, each rail, as the integration notes state
 export POWER_SOURCE_PITCH = 100

@@ -73,8 +73,16 @@ for name, number in METALS.items():
         "open": OPEN,
         "passes": METAL5_PASSES if name == "Metal5" else CLOSE_PASSES,
     }
+# Space from the wires of near-critical paths
+# With --avoid, the metal fill keeps this space in um from the wire rectangles in that file on their own layer, in
+# place of the space above, where those are wider. The list of wires comes from flow/critical_nets.tcl, and the
+# space from the coupling measured in the specification's floorplan section.
+AVOID_SPACE = {"Metal1": 0.42, "Metal2": 1.0, "Metal3": 2.0, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 3.1}
+for name in METALS:
+    LAYERS[name]["keepouts"].append(("avoid", AVOID_SPACE[name]))
 LAYERS["TopMetal1"]["keepouts"] = [("macros", 3.1), ("edge", 3.1), ([(126, 0), (126, 2)], 3.1), ([TRANS], 4.9),
-                                   ([(126, NOFILL), (126, SLIT), NO_METAL_FILLER], 0.0)]
+                                   ([(126, NOFILL), (126, SLIT), NO_METAL_FILLER], 0.0),
+                                   ("avoid", AVOID_SPACE["TopMetal1"])]
 LAYERS["TopMetal1"] |= {"space": 3.0, "width": 5.0}
 LAYERS["TopMetal1"]["open"] = [(10.0, 10.0, 4.0), (10.0, 10.0, 3.1)]
 LAYERS["TopMetal1"]["passes"] = [(10.0, 5.0, 3.1), (5.0, 10.0, 3.1), (5.0, 5.0, 3.1)]
@@ -110,6 +118,8 @@ def arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--layers", default=",".join(LAYERS), help="comma-separated layers to fill")
     parser.add_argument("--boxes", help="text file to write the metal fill rectangles to, for the extraction")
+    parser.add_argument("--avoid", help="text file of wire rectangles (layer and corners in nm, one a line) that the "
+                        "metal fill keeps the larger space of AVOID_SPACE from")
     options = parser.parse_args()
     if not options.check and not options.output:
         parser.error("give the GDS to write, or --check")
@@ -119,7 +129,7 @@ def arguments():
 class Block:
     """The streamed layout, its die, and the outlines of its placed cells and macros."""
 
-    def __init__(self, path, top_name, threads):
+    def __init__(self, path, top_name, threads, avoid=None):
         self.layout = db.Layout()
         try:
             self.layout.read(path)
@@ -138,6 +148,29 @@ class Block:
         boundary = db.Region(self.top.shapes(self.layout.layer(*BOUNDARY)))
         self.die = boundary.bbox() if not boundary.is_empty() else self.top.bbox()
         self.find_cells()
+        self.avoid = {name: db.Region() for name in METALS}
+        if avoid:
+            self.read_avoid(avoid)
+
+    def read_avoid(self, path):
+        """The wire rectangles that the metal fill keeps its larger space from, by layer."""
+        scale = 0.001 / self.dbu
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in METALS:
+                fail(f"{path} line {number}: '{line[:80]}' is not a metal layer and four corners")
+            try:
+                left, bottom, right, top = (round(int(value) * scale) for value in fields[1:])
+            except ValueError:
+                fail(f"{path} line {number}: '{line[:80]}' has a corner that is not a whole number of nm")
+            if right <= left or top <= bottom:
+                fail(f"{path} line {number}: '{line[:80]}' is an empty rectangle")
+            self.avoid[fields[0]].insert(db.Box(left, bottom, right, top))
+        say(f"Wires to keep the fill from: {len(lines)} rectangles in {path}")
 
     def find_cells(self):
         """Cells are the instances whose masters carry a boundary or a front-end layer. Macros draw above Metal1."""
@@ -196,27 +229,41 @@ class Block:
 
 
 class Pieces(db.TileOutputReceiver):
-    """Each tile's region, kept apart, so that no region larger than a tile is ever merged."""
+    """Each tile's region, kept apart, so that no region larger than a tile is ever merged.
+
+    The threads hand in the tiles in any order, so the regions are read back in the order of the tiles.
+    """
 
     def __init__(self):
-        self.regions = []
-
-    def put(self, ix, iy, tile, obj, dbu, clip):
-        if not obj.is_empty():
-            self.regions.append(obj.dup())
-
-
-class Sums(db.TileOutputReceiver):
-    """Areas summed over the tiles, and the first area of each tile."""
-
-    def __init__(self, count):
-        self.totals = [0.0] * count
         self.tiles = {}
 
     def put(self, ix, iy, tile, obj, dbu, clip):
-        for at, value in enumerate(obj):
-            self.totals[at] += value
-        self.tiles[(ix, iy)] = obj[0]
+        if not obj.is_empty():
+            self.tiles[(ix, iy)] = obj.dup()
+
+    @property
+    def regions(self):
+        return [self.tiles[key] for key in sorted(self.tiles)]
+
+
+class Sums(db.TileOutputReceiver):
+    """Areas summed over the tiles in the order of the tiles, whatever order the threads hand them in, and the first
+    area of each tile."""
+
+    def __init__(self, count):
+        self.count = count
+        self.values = {}
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.values[(ix, iy)] = list(obj)
+
+    @property
+    def totals(self):
+        return [sum(self.values[key][at] for key in sorted(self.values)) for at in range(self.count)]
+
+    @property
+    def tiles(self):
+        return {key: values[0] for key, values in self.values.items()}
 
 
 def tile_areas(block, sources):
@@ -258,6 +305,9 @@ def keepouts(block, name, spec, whole=False):
             inputs.append(("cells", block.cells, size))
         elif what == "macros":
             inputs.append(("macros", block.macros[name], size))
+        elif what == "avoid":
+            if not block.avoid[name].is_empty():
+                inputs.append(("near-critical wires", block.avoid[name], size))
         else:
             skip = ()
             if not whole:
@@ -290,10 +340,16 @@ def repair(block, name, spec, cells):
     """Remove the fill boxes that come closer to other fill than the rule allows, and return how many.
 
     Two pieces of room that nearly touch each start their pattern afresh, so their boxes can land too close. The
-    boxes are read as drawn, not merged, so that boxes that touch or overlap are seen too.
+    boxes are read as drawn, not merged, so that boxes that touch or overlap are seen too. Of each pair too close,
+    the box that comes last by its corners goes, and of boxes that overlap, all but the largest, so that the choice
+    does not follow the order in which the space check reports a pair's two edges, which differs from run to run.
     """
     layer = block.layout.layer(spec["number"], FILLER)
     gap, size = block.um(spec["space"]), block.um(TILE)
+
+    def corners(box):
+        return (box.left, box.bottom, box.right, box.top)
+
     doomed = set()
     for x in range(block.die.left, block.die.right, size):
         for y in range(block.die.bottom, block.die.top, size):
@@ -301,16 +357,24 @@ def repair(block, name, spec, cells):
             boxes = db.Region()
             boxes.merged_semantics = False
             boxes.insert(block.top.begin_shapes_rec_overlapping(layer, tile.enlarged(gap, gap)))
-            near = [pair.second.bbox() for pair in boxes.space_check(gap).each()]
+            drawn = [box.bbox() for box in boxes.each()]
+
+            def hosts(edge):
+                near = edge.bbox()
+                return [box for box in drawn if box.overlaps(near.enlarged(1, 1)) and box.contains(near.center())]
+
+            for pair in boxes.space_check(gap).each():
+                found = sorted(set(hosts(pair.first) + hosts(pair.second)), key=corners)
+                if found:
+                    doomed.add(corners(found[-1]))
             if boxes.merged().count() != boxes.count():
                 for polygon in boxes.merged().each():
-                    inside = [box.bbox() for box in boxes.each() if polygon.bbox().contains(box.bbox().center())]
-                    near += [box.bbox() for box in sorted(inside, key=lambda box: box.bbox().area())[:-1]]
-            for edge in near:
-                doomed.update(box.bbox() for box in boxes.each() if box.bbox().overlaps(edge.enlarged(1, 1))
-                              and box.bbox().contains(edge.center()))
+                    inside = [box for box in drawn if polygon.bbox().contains(box.center())]
+                    ranked = sorted(set(inside), key=lambda box: (box.area(), corners(box)))
+                    doomed.update(corners(box) for box in ranked[:-1])
     indexes = {cell.cell_index() for cell in cells}
-    for box in doomed:
+    for left, bottom, right, top in sorted(doomed):
+        box = db.Box(left, bottom, right, top)
         for instance in list(block.top.each_overlapping_inst(box)):
             if instance.cell_index in indexes and instance.size() > 1:
                 instance.explode()
@@ -519,7 +583,7 @@ def main():
     options = arguments()
     started = time.time()
     say(f"Reading {options.input}")
-    block = Block(options.input, options.top, options.threads)
+    block = Block(options.input, options.top, options.threads, options.avoid)
     say(f"Die {block.die.to_dtype(block.dbu)}, {block.cells.count()} cells, {block.macro_count} macro outlines",
         started)
     names = [name for name in options.layers.split(",") if name]
@@ -553,6 +617,8 @@ def main():
     say("Density measured", started)
     options_out = db.SaveLayoutOptions()
     options_out.format = "GDS2"
+    # No time stamps, so that the same input gives the same file
+    options_out.gds2_write_timestamps = False
     block.layout.write(options.output, options_out)
     say(f"Wrote {options.output}", started)
     if options.boxes:

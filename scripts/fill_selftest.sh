@@ -169,6 +169,47 @@ head -n -1 "$work/good.boxes" > "$work/short.boxes"
 expect fail "rectangles written for" "fill rectangles with one missing" \
   "$python" "$work/inspect.py" "$work/good_filled.gds" "$work/short.boxes"
 
+# Timing-aware fill: a larger space from the wires in the --avoid file
+# The Metal2 wire of the small block stands for a near-critical wire. The plain fill comes within 0.42 um of it,
+# which the check with --avoid must refuse, and the fill with --avoid must keep the larger space.
+echo "Metal2 150000 10000 150200 190000" > "$work/avoid.boxes"
+expect fail "FILL FAIL: Metal2 fill breaks its rules: .*near-critical wires" "the plain fill checked against a near-critical wire" \
+  "$python" scripts/fill.py --check "$work/good_filled.gds" --avoid "$work/avoid.boxes"
+expect pass "Wrote [0-9]+ metal fill rectangles" "fill of the small block away from a near-critical wire" \
+  "$python" scripts/fill.py "$work/good.gds" "$work/avoid_filled.gds" --threads 2 --avoid "$work/avoid.boxes" \
+  --boxes "$work/avoid_filled.boxes"
+cat > "$work/avoid_space.py" <<'EOF'
+import sys
+import klayout.db as db
+
+sys.path.insert(0, "scripts")
+import fill
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.cell("bokaro_ina")
+space = round(fill.AVOID_SPACE["Metal2"] * 1000)
+wire = db.Region(db.Box(150000, 10000, 150200, 190000))
+near = db.Region(top.begin_shapes_rec(layout.layer(10, 22))) & wire.sized(space - 1)
+print(f"{near.count()} Metal2 fill shapes within {space} nm of the near-critical wire")
+sys.exit(1 if near.count() or space <= 420 else 0)
+EOF
+expect pass "^0 Metal2 fill shapes within" "the larger space from the near-critical wire" \
+  "$python" "$work/avoid_space.py" "$work/avoid_filled.gds"
+expect fail "^[1-9][0-9]* Metal2 fill shapes within" "the larger space on the plain fill" \
+  "$python" "$work/avoid_space.py" "$work/good_filled.gds"
+echo "Metal2 150000 10000 150200" > "$work/bad_avoid.boxes"
+expect fail "FILL FAIL: .*bad_avoid.boxes line 1" "fill with an unreadable near-critical wire" \
+  "$python" scripts/fill.py "$work/good.gds" "$work/bad_avoid_filled.gds" --avoid "$work/bad_avoid.boxes"
+
+# Repeatability: the same input gives the same files
+expect pass "Wrote [0-9]+ metal fill rectangles" "second fill of the small block" \
+  "$python" scripts/fill.py "$work/good.gds" "$work/good_filled_2.gds" --threads 2 --boxes "$work/good_2.boxes"
+expect pass "^same$" "the two fills of the small block, byte for byte" \
+  bash -c "cmp '$work/good_filled.gds' '$work/good_filled_2.gds' && cmp '$work/good.boxes' '$work/good_2.boxes' && echo same"
+expect fail "^differ$" "the same comparison on two different fills" \
+  bash -c "cmp -s '$work/good_filled.gds' '$work/avoid_filled.gds' && echo same || { echo differ; exit 1; }"
+
 # Fill over a wire, made from the good result
 cat > "$work/spoil.py" <<'EOF'
 import sys
@@ -205,7 +246,7 @@ expect fail "FILL FAIL: bokaro_ina is placed inside another cell" "fill of a blo
   "$python" scripts/fill.py "$work/wrapped.gds" "$work/wrapped_filled.gds"
 expect fail "FILL FAIL: no fill rules for TopMetal2" "fill of TopMetal2" \
   "$python" scripts/fill.py "$work/good.gds" "$work/top_metal2.gds" --layers TopMetal2
-for output in missing_filled no_top_filled filled_again wrapped_filled top_metal2; do
+for output in missing_filled no_top_filled filled_again wrapped_filled top_metal2 bad_avoid_filled; do
   if [[ -e $work/$output.gds ]]; then
     echo "  WRONG: a failed fill left $work/$output.gds"
     failed=$((failed + 1))

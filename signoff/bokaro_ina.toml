@@ -12,9 +12,11 @@ patience = 3
 # leaves them out too.
 [decks]
 extra_rules = false
-# The density rules run on the filled GDS. The global TopMetal2 minimum (TM2.c) is the chip's, since the block leaves
-# TopMetal2 to it, and it stands in the pending list.
-density = true
+# The kit's density rules judge a whole chip: its global minima, TopMetal2's (TM2.c) among them, count the chip's
+# straps and fill over the block, and the specification gives TopMetal2 to the chip. So the block's sign-off leaves
+# them out, and the chip's density run must include the block. The fill stays in the GDS that DRC and LVS read, and
+# the density of each layer of the release layout is recorded in runs/ from one run of these rules.
+density = false
 
 # SRAM macros from the kit
 [[macro]]
