@@ -356,11 +356,15 @@ GatPoly gets no fill, because Activ fill takes the little room outside the
 cells, and GatPoly meets its rule without it. The abstract already covers
 Metal1 to TopMetal1 over the whole block, so the fill changes nothing in it.
 
-The block puts nothing on TopMetal2, which is yours. Sign-off runs the kit's
-density rules on the filled GDS, and every one of them passed but TM2.c, the
-global TopMetal2 minimum of 25%, which stands in the block's pending list for
-that reason. Your straps and fill on TopMetal2 over the block have to bring
-that layer up.
+The block puts nothing on TopMetal2, which is yours. The block's sign-off does
+not run the kit's density rules: they judge a whole chip, and their global
+minima, TM2.c (TopMetal2 at 25% at least) among them, count your straps and
+fill over the block. Your own density run must include the block. On the
+filled GDS of the run of 36bcda4 sign-off's DRC with the density rules on
+passed every rule but TM2.c (``runs/fill_timing.rst``). The fill is
+timing-aware: it keeps 1 um on Metal2 and 2 um on Metal3 to Metal5 from the
+wires of the paths within 0.3 ns of their setup limit (``doc/plan.rst``), so
+the near-critical wires of a layer may have fill-free channels beside them.
 
 .. list-table:: Density of the GDS of the run of commit 36bcda4 before and after the fill, from the fill step's own measure
    :header-rows: 1

@@ -512,6 +512,19 @@ routed result +0.006 ns with its fill on ground (``runs/fill_timing.rst``). A
 second round on the first one's result and fill was tried and stopped inside
 the repair (RSZ-0074), so the ECO runs once.
 
+The fill is timing-aware. Each fill, of the routed layout and of the final
+GDS, runs twice: the database is timed at slow in ``func`` with the first fill
+on ground (``flow/critical_nets.tcl``), and the second fill keeps 1 um on
+Metal2 and 2 um on Metal3 to Metal5 from the wires of every path whose slack
+there is below 0.3 ns, in place of 0.42 to 1 um. The window is the largest
+slack that the fill took from an endpoint below 0.1 ns on the layout of
+36bcda4 (0.213 ns), and 40% more than that leaves the 0.1 ns margin. The space
+follows the density that each layer has to give: Metal2 is 1.5 points above
+the kit's global minimum of 35%, and a 2 um space there would take all of it,
+while Metal3 to Metal5 have 4 to 7.5 points. On that layout, taking the fill
+of those nets' wires to 1 um raised setup with the fill on ground from +0.006
+to +0.047 ns, and to 2 um to +0.066 ns (``runs/timing_aware_fill.rst``).
+
 The ECO keeps two things out of its repair. OpenROAD counts an antenna diode
 as a fanout load and sign-off does not, so a net that is over the fanout limit
 of 8 only by its diodes is held out of ``repair_design``. Where a register
