@@ -71,3 +71,7 @@ repaired setup to a margin of 0.06 ns, that of 36bcda4 to 0.25 ns.
 
 The chip-top views of the clean run of 8ddf54f, and the density of its GDS with and without a fill trial, are in
 handoff_views.rst.
+
+The clean clone of 31dd486 built stage by stage, where it parts from the recorded build, and the first run of the
+timing-aware fill from its detailed route (ECO and final fill, ``make fill-timing`` +0.042 ns at slow with the fill on
+ground, no sign-off run) are in timing_aware_fill.rst.

@@ -103,4 +103,42 @@ First run with it
 The clean clone of 31dd486 above, with the flow and fill files of commit 6641cb5
 put in (equal but for one comment in ``flow/critical_nets.tcl``), went on from its detailed route (equal to the recorded one) on 8 threads:
 
-RESULTS_PLACEHOLDER
+==================================================  ===============================
+Step                                                Result
+==================================================  ===============================
+routed layout, first fill on ground (slow, 1.12 C)  -0.688 ns; 281 endpoints below
+                                                    0.3 ns, 1,394 nets
+ECO's extraction, second fill (1.12 R and C)        -0.475 ns before repair, against
+                                                    -0.67 ns with the plain fill in
+                                                    the run of 36bcda4
+ECO's repair reading                                +0.250 ns (166 resized, 54
+                                                    buffers, 1 clock delay)
+final layout, first fill on ground                  -0.126 ns; 139 endpoints below
+                                                    0.3 ns, 862 nets
+final layout, second fill (``make fill-timing``)    setup +0.042 ns at slow, hold
+                                                    +0.057 ns at fast, PASS
+==================================================  ===============================
+
+On the same final layout the timing-aware fill took the worst setup with the
+fill on ground from -0.126 to +0.042 ns. The ECO still read its repair 0.21
+ns better than the routed result with its fill (+0.250 against +0.042), as it
+did with the plain fill, since the nets that it changes are estimated without
+fill. Density after the second fill of the final GDS, from the fill step's own
+measure (every layer above the kit's global minimum of 35%, TopMetal1's 25%):
+
+=========  ===========  ============
+Layer      First fill   Second fill
+=========  ===========  ============
+Metal2     36.48%       36.39%
+Metal3     38.92%       38.60%
+Metal4     42.19%       41.61%
+Metal5     42.45%       42.33%
+TopMetal1  44.01%       44.01%
+=========  ===========  ============
+
+Times on 8 threads: routed fill 380 + 87 + 380 s, ECO 1,413 s,
+final fill 500 + 99 + 475 s.
+
+What this run is not: sign-off was not run on it, it is not a clean-checkout
+``make signoff`` of one commit, and so it is no release. Release 1.1 needs
+that run, and ``signoff run --release`` on it.
