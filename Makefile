@@ -33,7 +33,7 @@ SDC_FILES = $(wildcard flow/sdc/*.sdc)
 LOGS = $(FLOW_BUILD)/logs
 
 .PHONY: FORCE synth synth-units scan floorplan grid global-place detail-place place clock-tree global-route detail-route routed-fill eco final gds fill views power-sources signoff ci-flow check-flow check-floorplan \
-	check-floorplan-selftest early clean-flow run-tcl ci-checks handoff handoff-selftest fill-selftest pin-map own-checks signoff-run
+	check-floorplan-selftest early clean-flow run-tcl ci-checks handoff handoff-selftest fill-selftest pin-map own-checks signoff-run release
 
 # Stage keys
 # A stage reruns when the content of its inputs or the value of its settings changes, not their dates. Each key
@@ -353,6 +353,22 @@ signoff: fill
 	$(MAKE) --no-print-directory -j2 --output-sync=target -k signoff-run own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# Release run on the output of make signoff
+# It runs every check again with the release bars, on the same database and layout, and records its verdict in the
+# hand-off manifest beside the sign-off run's, failing or not. The target fails unless the run passes.
+SIGNOFF_RELEASE_OUT ?= build/signoff/release
+
+release:
+	@mkdir -p $(LOGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --record --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
+	  | tee $(LOGS)/release.log; \
+	[ "$${PIPESTATUS[0]}" -eq 0 ] || status=1; \
+	python3 scripts/handoff_manifest.py release $(HANDOFF_DIR) --report $(SIGNOFF_RELEASE_OUT)/report.json \
+	  --config $(SIGNOFF_CONFIG) --odb $(FLOW_BUILD)/final.odb || status=1; \
+	python3 scripts/handoff_manifest.py check $(HANDOFF_DIR) --corners $(CORNERS) --release || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -142,6 +142,44 @@ def write(arguments):
           + (f" (open: {', '.join(open_checks)})" if open_checks else ""))
 
 
+# Record the release run's verdict beside the sign-off run's
+# The release run must have read the shipped layout and the database that the sign-off run read, so that its verdict
+# is one on these views.
+def release(arguments):
+    folder = arguments.folder
+    path = os.path.join(folder, MANIFEST)
+    if not os.path.isfile(path):
+        fail(f"no {MANIFEST} in {folder}: write it first")
+    with open(path) as handle:
+        manifest = json.load(handle)
+    with open(arguments.report) as handle:
+        report = json.load(handle)
+    with open(arguments.config, "rb") as handle:
+        config = tomllib.load(handle)
+    if report.get("release") is not True:
+        fail(f"{arguments.report} is not from a release run (signoff run --release)")
+    if "verdict" not in report:
+        fail(f"{arguments.report} has no verdict")
+    for key, read in (("gds", os.path.join(folder, "gds", "bokaro_ina.gds")), ("odb", arguments.odb)):
+        recorded = report.get("inputs", {}).get(config["files"][key])
+        if recorded is None:
+            fail(f"the release report records no checksum for {config['files'][key]}")
+        if sha256(read) != recorded:
+            fail(f"the release run did not read {read} ({config['files'][key]}, {recorded[:12]})")
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    if commit != manifest["commit"]:
+        fail(f"the release run is at commit {commit[:12]} and the views at {manifest['commit'][:12]}")
+    open_checks = sorted(name for name, check in report["checks"].items() if check["status"] in ("fail", "open"))
+    manifest["release_verdict"] = report["verdict"]
+    manifest["release_open_checks"] = open_checks
+    manifest["release_report_sha256"] = sha256(arguments.report)
+    with open(path, "w") as handle:
+        json.dump(manifest, handle, indent=1)
+        handle.write("\n")
+    print(f"Recorded the release run in {path}: {report['verdict']}, sign-off run {manifest['signoff_verdict']}"
+          + (f" (open: {', '.join(open_checks)})" if open_checks else ""))
+
+
 def check(arguments):
     folder = arguments.folder
     path = os.path.join(folder, MANIFEST)
@@ -180,8 +218,12 @@ def check(arguments):
         fail(f"{SUMS} does not agree with {MANIFEST}")
     if stale:
         fail(f"{len(stale)} files differ from their checksum: {', '.join(stale[:6])}")
+    release_verdict = manifest.get("release_verdict")
+    if arguments.release and release_verdict is None:
+        fail(f"{MANIFEST} records no release run")
     print(f"HANDOFF-MANIFEST PASS: {len(listed)} files match, commit {manifest['commit'][:12]}, "
-          f"sign-off {manifest['signoff_verdict']}")
+          f"sign-off {manifest['signoff_verdict']}"
+          + (f", release run {release_verdict}" if release_verdict is not None else ", no release run recorded"))
 
 
 def main():
@@ -196,9 +238,17 @@ def main():
     checker = commands.add_parser("check")
     checker.add_argument("folder")
     checker.add_argument("--corners", nargs="+", required=True)
+    checker.add_argument("--release", action="store_true", help="fail unless a release run is recorded")
+    releaser = commands.add_parser("release")
+    releaser.add_argument("folder")
+    releaser.add_argument("--report", required=True, help="report.json of signoff run --release")
+    releaser.add_argument("--config", required=True, help="sign-off configuration")
+    releaser.add_argument("--odb", required=True, help="final database, held to the release run's checksum")
     arguments = parser.parse_args()
     if arguments.command == "write":
         write(arguments)
+    elif arguments.command == "release":
+        release(arguments)
     else:
         check(arguments)
 

@@ -85,6 +85,43 @@ make_views
 expect "writing the manifest" pass "" write_manifest
 expect "checking the manifest" pass "" check_manifest
 
+# Write a release run's report on the same layout and database
+release_report() {
+  local gds odb
+  gds=$(sha256sum "$WORK/views/gds/bokaro_ina.gds" | cut -d' ' -f1)
+  odb=$(sha256sum "${2:-$WORK/final.odb}" | cut -d' ' -f1)
+  cat > "$WORK/release.json" <<EOF
+{"top": "bokaro_ina", "verdict": "PASS", "release": $1,
+ "inputs": {"build/flow/final.gds": "$gds", "build/flow/final.odb": "$odb"},
+ "checks": {"slack": {"status": "pass", "items": []}}}
+EOF
+}
+
+record_release() {
+  $MANIFEST release "$WORK/views" --report "$WORK/release.json" --config "$WORK/config.toml" --odb "$WORK/final.odb"
+}
+
+check_release() {
+  $MANIFEST check "$WORK/views" --corners $CORNERS --release
+}
+
+both_verdicts() {
+  grep -q '"release_verdict": "PASS"' "$WORK/views/manifest.json" \
+    && grep -q '"signoff_verdict": "PASS"' "$WORK/views/manifest.json"
+}
+
+echo "The release run"
+expect "a hand-off without a release run" fail "records no release run" check_release
+release_report false
+expect "a report of a run without --release" fail "is not from a release run" record_release
+echo "other database" > "$WORK/other.odb"
+release_report true "$WORK/other.odb"
+expect "a release run on another database" fail "the release run did not read $WORK/final.odb" record_release
+release_report true
+expect "recording the release run" pass "" record_release
+expect "checking the hand-off with its release run" pass "" check_release
+expect "both verdicts in the manifest" pass "" both_verdicts
+
 echo "A missing view"
 rm "$WORK/views/liberty/bokaro_ina_fast.lib"
 expect "a missing Liberty view" fail "views missing or empty: liberty/bokaro_ina_fast.lib" check_manifest
