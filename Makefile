@@ -357,13 +357,14 @@ signoff: fill
 
 # Release run on the output of make signoff
 # It runs every check again with the release bars, on the same database and layout, and records its verdict in the
-# hand-off manifest beside the sign-off run's, failing or not. The target fails unless the run passes.
+# hand-off manifest beside the sign-off run's, failing or not. The target fails unless the run passes. Sign-off compares
+# a release run's figures with runs/signoff.csv, which make signoff's run has just written, and refuses --record here.
 SIGNOFF_RELEASE_OUT ?= build/signoff/release
 
 release:
 	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --record --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
 	  | tee $(LOGS)/release.log; \
 	[ "$${PIPESTATUS[0]}" -eq 0 ] || status=1; \
 	python3 scripts/handoff_manifest.py release $(HANDOFF_DIR) --report $(SIGNOFF_RELEASE_OUT)/report.json \

@@ -152,6 +152,8 @@ def release(arguments):
         fail(f"no {MANIFEST} in {folder}: write it first")
     with open(path) as handle:
         manifest = json.load(handle)
+    if not os.path.isfile(arguments.report):
+        fail(f"no release report {arguments.report}")
     with open(arguments.report) as handle:
         report = json.load(handle)
     with open(arguments.config, "rb") as handle:

@@ -112,6 +112,7 @@ both_verdicts() {
 
 echo "The release run"
 expect "a hand-off without a release run" fail "records no release run" check_release
+expect "a release run without a report" fail "no release report" record_release
 release_report false
 expect "a report of a run without --release" fail "is not from a release run" record_release
 echo "other database" > "$WORK/other.odb"
