@@ -8,12 +8,13 @@ on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-Every figure below comes from the sign-off run of commit 36bcda4, with the
-metal fill in the flow, and that run wrote the views that this page describes.
-Its sign-off verdict was OPEN, with one item open, the kit's global TopMetal2
-density rule, which only the chip can meet (see Metal fill). Release 1.0
-(commit dd20967) was signed off without fill and without the density rules,
-with 0.011 ns of setup slack at slow.
+Every figure below comes from release 1.1, the clean-checkout run of commit
+364beb5 (``runs/release_1_1.rst``), with the metal fill in the GDS, and that
+run wrote the views that this page describes. Its sign-off verdict was PASS,
+and so was the release run on the same files. The block's sign-off does not
+run the kit's density rules, which are yours (see Metal fill). Release 1.0
+(commit dd20967) was signed off without fill, with 0.011 ns of setup slack at
+slow.
 
 Views
 -----
@@ -22,9 +23,13 @@ Views
 ``build/handoff`` from the final database of that one run, the sign-off run's
 output and committed files. It refuses to run when the flow files differ from
 the commit, and ``manifest.json`` lists every file with its SHA-256, the
-commit and the sign-off verdict. Check a copy that you have received with
+commit and the sign-off verdict. ``make release`` then runs sign-off again
+with the release bars on the same database and GDS and records its verdict in
+``manifest.json`` beside the first (``release_verdict``). Check a copy that
+you have received with
 ``sha256sum -c SHA256SUMS``, or with ``python3 scripts/handoff_manifest.py
-check``, which also fails when a view is missing.
+check``, which also fails when a view is missing (add ``--release`` to
+require the release run's verdict).
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +112,7 @@ divider, so that both ports carry the same 40 ns shift clock in phase.
 The block's insertion delay is the mean clock arrival at its registers,
 measured from each port.
 
-.. list-table:: Insertion delay, sign-off run of commit 36bcda4
+.. list-table:: Insertion delay, release 1.1 (commit 364beb5)
    :header-rows: 1
 
    * - Corner
@@ -123,7 +128,7 @@ measured from each port.
      - 0.844
      - 1.111
 
-The port registers of ``clk`` lie within 0.243 ns of that mean at the slow
+The port registers of ``clk`` lie within 0.239 ns of that mean at the slow
 corner, and those of ``s_axil_aclk`` within 0.014 ns.
 
 Port budgets
@@ -160,9 +165,9 @@ The project's own constraints state the budgets against the register nearest
 the mean arrival. In the shipped SDC files each budget is a plain number from
 the clock port instead, the budget plus that register's late arrival for
 setup and its early arrival for hold, so each mode has one file a corner. At
-the slow corner the ``clk`` register arrives at 1.968 ns late and 1.7806 ns
-early, so the burst inputs get a maximum input delay of 5.368 ns and a minimum
-of 1.7806 ns. ``make handoff`` times the shipped netlist with the shipped SDC
+the slow corner the ``clk`` register arrives at 1.9683 ns late and 1.7808 ns
+early, so the burst inputs get a maximum input delay of 5.3683 ns and a
+minimum of 1.7808 ns. ``make handoff`` times the shipped netlist with the shipped SDC
 and fails unless its worst setup and hold slacks match sign-off's to 1 ps at
 every mode and corner.
 
@@ -221,7 +226,7 @@ The lockup latch (``sg13g2_dllrq_1``) is open while ``s_axil_aclk`` is low and
 adds no shift cycle, so a full load of the chains takes 1,259 shift cycles.
 The last flop of each chain has a reset, so no scan output is unknown after
 reset. A gate-level shift of every chain on the final netlist passed in the
-sign-off run of commit 36bcda4.
+run of release 1.1.
 
 For the test, drive ``test_mode`` high and keep it high, bypass the clock
 divider, and hold both resets inactive. Shift with ``scan_en`` high at 25 MHz.
@@ -257,7 +262,7 @@ The block's static drop was measured with ideal supplies at those crossings
 ``signoff/power_sources.toml``). Budget it apart from the drop in your own
 grid up to the crossings, and add the two.
 
-.. list-table:: Power and drop, sign-off run of commit 36bcda4
+.. list-table:: Power and drop, release 1.1 (commit 364beb5)
    :header-rows: 1
 
    * - Item
@@ -291,7 +296,7 @@ takes the wires at the slow and fast corners as the nominal capacitance times
 1.12 and 0.88. The slow and fast figures on this page are estimates to that
 extent.
 
-.. list-table:: Sign-off slack, sign-off run of commit 36bcda4
+.. list-table:: Sign-off slack, release 1.1 (commit 364beb5)
    :header-rows: 1
 
    * - Mode, corner
@@ -299,17 +304,17 @@ extent.
      - Worst hold (ns)
      - Tightest path
    * - ``func``, slow
-     - 0.168
+     - 0.210
      - 0.207
      - setup in the tracker, into ``u_tracker.gain_q[8]``
    * - ``func``, typical
-     - 1.800
+     - 1.792
      - 0.121
      - hold into the scan input of
        ``u_spectrum_engine.u_fft.u_stage1.out_sample[13]``
    * - ``func``, fast
-     - 2.588
-     - 0.023
+     - 2.582
+     - 0.022
      - hold on register read-back into ``s_axil_rdata[26]``
    * - ``shift``, slow
      - 17.491
@@ -321,14 +326,14 @@ extent.
      - hold as in ``func``
    * - ``shift``, fast
      - 18.795
-     - 0.023
+     - 0.022
      - hold as in ``func``
 
 Every slack, slew and capacitance check passed in both modes at every corner,
 and so did recovery, removal, pulse width and fanout. Every port met its
 budget. In ``func`` at the slow corner the tightest input is ``m_rec_tready``
-with 0.475 ns to spare, and the tightest output ``s_burst_tready`` with
-1.555 ns. At the slow corner the slew closest to its limit is 0.485 ns against
+with 0.469 ns to spare, and the tightest output ``s_burst_tready`` with
+1.555 ns. At the slow corner the slew closest to its limit is 0.484 ns against
 0.595 ns, and the load closest to its limit is 60.3 fF against 64 fF, both on
 pins of the ``u_chan_state`` SRAM.
 
@@ -360,13 +365,14 @@ The block puts nothing on TopMetal2, which is yours. The block's sign-off does
 not run the kit's density rules: they judge a whole chip, and their global
 minima, TM2.c (TopMetal2 at 25% at least) among them, count your straps and
 fill over the block. Your own density run must include the block. On the
-filled GDS of the run of 36bcda4 sign-off's DRC with the density rules on
-passed every rule but TM2.c (``runs/fill_timing.rst``). The fill is
+filled GDS of release 1.1 sign-off's DRC with the density rules on, run once
+from a copy of the configuration, passed every rule but TM2.c. Its command
+line and the kit's density report are in ``runs/release_1_1.rst``. The fill is
 timing-aware: it keeps 1 um on Metal2 and 2 um on Metal3 to Metal5 from the
 wires of the paths within 0.3 ns of their setup limit (``doc/plan.rst``), so
 the near-critical wires of a layer may have fill-free channels beside them.
 
-.. list-table:: Density of the GDS of the run of commit 36bcda4 before and after the fill, from the fill step's own measure
+.. list-table:: Density of the GDS of release 1.1 (commit 364beb5) before and after the fill, from the fill step's own measure
    :header-rows: 1
 
    * - Layer
@@ -375,9 +381,9 @@ the near-critical wires of a layer may have fill-free channels beside them.
      - 800 um windows after
      - Kit's rules
    * - Activ
-     - 32.18%
+     - 32.17%
      - 37.21%
-     - 34.29 to 38.52%
+     - 34.28 to 38.51%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
      - 17.38%
@@ -391,23 +397,23 @@ the near-critical wires of a layer may have fill-free channels beside them.
      - 35 to 60%, windows 25 to 75%
    * - Metal2
      - 13.66%
-     - 36.47%
-     - 32.30 to 37.38%
+     - 36.39%
+     - 32.23 to 37.27%
      - as Metal1
    * - Metal3
      - 16.70%
-     - 38.92%
-     - 34.90 to 40.72%
+     - 38.60%
+     - 33.95 to 40.62%
      - as Metal1
    * - Metal4
      - 12.87%
-     - 42.25%
-     - 34.62 to 44.06%
+     - 41.61%
+     - 34.12 to 42.67%
      - as Metal1
    * - Metal5
      - 6.14%
-     - 42.47%
-     - 36.38 to 44.92%
+     - 42.33%
+     - 36.01 to 44.92%
      - as Metal1
    * - TopMetal1
      - 5.72%
@@ -428,21 +434,26 @@ two places instead. The ECO repairs setup on an extraction of the routed
 layout with its fill tied to ground, and ``make fill-timing`` times the final
 layout with its own fill tied to ground, at sign-off's capacitance scaling. A
 grounded piece of fill couples at least as much as a floating one, so these
-figures bound what the floating fill costs. On the release layout the fill
-added 89 pF (13%) to the 681 pF of net capacitance.
+figures bound what the floating fill costs. On the layout of 36bcda4 the fill
+added 89 pF (13%) to the 681 pF of net capacitance; that was not measured
+again on release 1.1.
 
-.. list-table:: Worst slack in ``func`` with the fill tied to ground, run of commit 36bcda4
+.. list-table:: Worst slack in ``func`` with the fill tied to ground, release 1.1 (commit 364beb5)
    :header-rows: 1
 
    * - Check
      - Without fill (sign-off)
      - With the fill on ground
    * - Setup at slow
-     - 0.168 ns
-     - 0.006 ns
+     - 0.210 ns
+     - 0.042 ns
    * - Hold at fast
-     - 0.023 ns
+     - 0.022 ns
      - 0.057 ns
 
-So the block's setup slack covers its own fill, by 6 ps at the bound, in the
-tracker loop. Your TopMetal2 over the block is in none of these figures.
+So the block's setup slack covers its own fill, by 42 ps at the bound, on
+the stall's path into a copy of the FFT's clock gate
+(``u_stall_control.stall`` to ``u_fft.u_data_clock_gate.u_cell_copy_47``), and
+by 73 ps in the tracker loop. The fill keeps more room from the wires of the paths within
+0.3 ns of their limit, which raised that margin from the 6 ps of the plain
+fill on the layout of 36bcda4. Your TopMetal2 over the block is in none of these figures.

@@ -523,7 +523,10 @@ follows the density that each layer has to give: Metal2 is 1.5 points above
 the kit's global minimum of 35%, and a 2 um space there would take all of it,
 while Metal3 to Metal5 have 4 to 7.5 points. On that layout, taking the fill
 of those nets' wires to 1 um raised setup with the fill on ground from +0.006
-to +0.047 ns, and to 2 um to +0.066 ns (``runs/timing_aware_fill.rst``).
+to +0.047 ns, and to 2 um to +0.066 ns (``runs/timing_aware_fill.rst``). In
+release 1.1, the first layout built with it, the ECO's extraction read
+-0.48 ns before repair against -0.67 ns with the plain fill, and the final
+layout keeps +0.042 ns with its fill on ground (``runs/release_1_1.rst``).
 
 The ECO keeps two things out of its repair. OpenROAD counts an antenna diode
 as a fanout load and sign-off does not, so a net that is over the fanout limit

@@ -55,6 +55,11 @@ RTL 2411f48, 3a8d606          second ECO      -0.14     -0.94     0.05       n/a
 RTL 2411f48, 36bcda4          ECO with fill   0.16      0.00      0.05       n/a       0    n/a              fill_timing.rst
 RTL 2411f48, 36bcda4          final, GDS      0.36      0.00      0.06       0         0    1,592,922        fill_timing.rst
 36bcda4, final fill on VSS    final, GDS      0.006     0.00      0.057      n/a       n/a  n/a              fill_timing.rst
+release 1.1, clean 364beb5    clock tree      -0.00     -0.00     0.10       n/a       n/a  n/a              release_1_1.rst
+release 1.1, clean 364beb5    global route    -0.20     -4.51     0.10       0         n/a  n/a              release_1_1.rst
+release 1.1, clean 364beb5    ECO with fill   0.21      0.00      0.05       n/a       0    n/a              release_1_1.rst
+release 1.1, clean 364beb5    final, GDS      0.35      0.00      0.05       0         0    1,592,597        release_1_1.rst
+364beb5, final fill on VSS    final, GDS      0.042     0.00      0.057      n/a       n/a  n/a              release_1_1.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -75,3 +80,8 @@ handoff_views.rst.
 The clean clone of 31dd486 built stage by stage, where it parts from the recorded build, and the first run of the
 timing-aware fill from its detailed route (ECO and final fill, ``make fill-timing`` +0.042 ns at slow with the fill on
 ground, no sign-off run) are in timing_aware_fill.rst.
+
+Release 1.1 is the clean-checkout run of commit 364beb5, ``make signoff`` and then the release run on its output, with
+the wall time of each stage, the release run's result and the one run of sign-off's DRC with the density rules on its
+filled GDS, in release_1_1.rst. Its cell area is sign-off's. Its stages equal those of the clean clone in
+timing_aware_fill.rst byte for byte, so the ECO and fill rows there and here are one layout.

@@ -13,17 +13,17 @@ Where a clean build departs
 A fresh clone of 31dd486 with an empty build folder was built stage by stage
 on 8 threads and compared with the build folder of the run of 36bcda4:
 
-==========================  ==========================================
-Stage                       Clean clone against the recorded build
-==========================  ==========================================
-``synth.v``                 byte for byte equal
-``2_scan`` to ``5_global_place``   byte for byte equal (also CI's clone)
-``6_detail_place``          byte for byte equal
-``7_clock_tree``            byte for byte equal
-``8_global_route``          the .odb differs; its log, reports, DEF and
-                            guides written from it are equal
-``9_detail_route``          byte for byte equal
-==========================  ==========================================
+==================================  ==========================================
+Stage                               Clean clone against the recorded build
+==================================  ==========================================
+``synth.v``                         byte for byte equal
+``2_scan`` to ``5_global_place``    byte for byte equal (also CI's clone)
+``6_detail_place``                  byte for byte equal
+``7_clock_tree``                    byte for byte equal
+``8_global_route``                  the .odb differs; its log, reports, DEF and
+                                    guides written from it are equal
+``9_detail_route``                  byte for byte equal
+==================================  ==========================================
 
 The routed database is the same, so the departure comes after it, in the
 routed layout's fill, whose rectangles the ECO reads. ``scripts/fill.py`` run
@@ -142,3 +142,8 @@ final fill 500 + 99 + 475 s.
 What this run is not: sign-off was not run on it, it is not a clean-checkout
 ``make signoff`` of one commit, and so it is no release. Release 1.1 needs
 that run, and ``signoff run --release`` on it.
+
+Later: the clean-checkout run of commit 364beb5 (``runs/release_1_1.rst``)
+built the same databases and filled GDS byte for byte, from synthesis to the
+fill, and sign-off and the release run passed on them. That run is release
+1.1.
