@@ -68,7 +68,8 @@ Wall time of each stage
 -----------------------
 
 Written by ``scripts/stage_times.py`` from the run's logs
-(``--after`` for the steps that write no time line):
+(``--after`` for the steps that write no time line), before the release
+run, whose step rewrites ``manifest.json`` and so moves the hand-off's end:
 
 .. list-table::
    :header-rows: 1

@@ -142,16 +142,20 @@ def write(arguments):
           + (f" (open: {', '.join(open_checks)})" if open_checks else ""))
 
 
+def read_manifest(folder):
+    path = os.path.join(folder, MANIFEST)
+    if not os.path.isfile(path):
+        fail(f"no {MANIFEST} in {folder}")
+    with open(path) as handle:
+        return path, json.load(handle)
+
+
 # Record the release run's verdict beside the sign-off run's
 # The release run must have read the shipped layout and the database that the sign-off run read, so that its verdict
 # is one on these views.
 def release(arguments):
     folder = arguments.folder
-    path = os.path.join(folder, MANIFEST)
-    if not os.path.isfile(path):
-        fail(f"no {MANIFEST} in {folder}: write it first")
-    with open(path) as handle:
-        manifest = json.load(handle)
+    path, manifest = read_manifest(folder)
     if not os.path.isfile(arguments.report):
         fail(f"no release report {arguments.report}")
     with open(arguments.report) as handle:
@@ -184,11 +188,7 @@ def release(arguments):
 
 def check(arguments):
     folder = arguments.folder
-    path = os.path.join(folder, MANIFEST)
-    if not os.path.isfile(path):
-        fail(f"no {MANIFEST} in {folder}")
-    with open(path) as handle:
-        manifest = json.load(handle)
+    _, manifest = read_manifest(folder)
     for key in ("commit", "signoff_verdict", "files"):
         if not manifest.get(key):
             fail(f"{MANIFEST} has no {key}")

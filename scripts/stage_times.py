@@ -43,24 +43,24 @@ def fail(message):
     sys.exit(1)
 
 
-def read_own(path):
+# The last time line of a log
+def last_time(path, pattern, name):
     if not os.path.isfile(path):
         fail(f"no log {path}")
-    times = [OWN_TIME.match(line.strip()) for line in open(path, errors="replace")]
+    times = [pattern.match(line.strip()) for line in open(path, errors="replace")]
     times = [match for match in times if match]
     if not times:
-        fail(f"no 'Elapsed' line in {path}")
-    return float(times[-1].group(1)), int(times[-1].group(2))
+        fail(f"no '{name}' line in {path}")
+    return times[-1]
+
+
+def read_own(path):
+    match = last_time(path, OWN_TIME, "Elapsed")
+    return float(match.group(1)), int(match.group(2))
 
 
 def read_orfs(path):
-    if not os.path.isfile(path):
-        fail(f"no log {path}")
-    times = [ORFS_TIME.match(line.strip()) for line in open(path, errors="replace")]
-    times = [match for match in times if match]
-    if not times:
-        fail(f"no 'Elapsed time' line in {path}")
-    hours, minutes, seconds, memory = times[-1].groups()
+    hours, minutes, seconds, memory = last_time(path, ORFS_TIME, "Elapsed time").groups()
     return int(hours or 0) * 3600 + int(minutes) * 60 + float(seconds), int(memory)
 
 
