@@ -79,3 +79,11 @@ ci: model-test handoff-selftest fill-selftest
 .PHONY: image
 image: $(FLOW_BUILD)/final.odb
 	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_PNG=runs/layout.png $(PYTHON_EXE) scripts/layout_image.py
+
+# Report setup slack at slow by unit on a placed or routed stage, with wires estimated from placement
+UNIT_SLACK_STAGE ?= 6_detail_place
+
+.PHONY: unit-slack
+unit-slack:
+	CORNERS=slow LAYOUT_DB=$(FLOW_BUILD)/$(UNIT_SLACK_STAGE).odb \
+	  UNIT_SLACK_REPORT=$(FLOW_BUILD)/reports/unit_slack_$(UNIT_SLACK_STAGE).txt $(OPENROAD) scripts/unit_slack.tcl
