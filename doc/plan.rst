@@ -67,10 +67,10 @@ Units and data flow
        writes symbol k at address k, and drops a bad burst to its ``tlast``
      - burst banks (write)
    * - remodulator
-     - Maps each decided point to 16-bit I and Q and filters it through the
-       four taps in transposed form. ``REMOD_MULTIPLIERS`` complex 16 x 16
-       multipliers (2 to 4) share the four taps over the two cycles of a
-       symbol
+     - Maps each decided point to its odd levels, filters them through the
+       four taps in transposed form and scales the sum by the modulation's S.
+       ``REMOD_MULTIPLIERS`` complex 16 x 5 tap units (2 to 4) share the four
+       taps over the two cycles of a symbol
      - burst banks (read)
    * - tracker
      - Forms g times the rebuilt sample, subtracts it from the received sample
@@ -196,6 +196,55 @@ For symbol n of a burst, with d\ :sub:`m` = 0 for m < 0::
 
 The transposed form gives exactly this sum, because the partial sums are kept
 at full width.
+
+Since a decided point is L x S on each axis, with L = 2k - (M - 1) an odd
+level from -15 to 15 and S fixed for the whole burst, the remodulator forms
+the sum over the levels and scales it once::
+
+   acc(n) = S x (h0*L(n) + h1*L(n-1) + h2*L(n-2) + h3*L(n-3))
+
+This equals the sum above exactly, by distributivity over the integers. Each
+tap unit forms a complex 16 x 5 product h\ :sub:`m` x L in the transposed
+form and adds the partial sum of the next tap in the same cycle, and one real
+multiplier scales the I sum in one cycle and the Q sum in the next. The
+rounding constant 2\ :sup:`13` is added after the scaling, because
+S x (A + 2\ :sup:`13`) is not S x A + 2\ :sup:`13`. The widths hold every
+value exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Width (bits)
+   * - Level L
+     - 15 (odd, so its lowest bit is always one)
+     - 5, of which 4 are stored
+   * - Part of h\ :sub:`m` x L
+     - 2 x 2\ :sup:`15` x 15 = 983,040
+     - 21
+   * - Partial sums of taps 3, 2 to 3, 1 to 3, 0 to 3
+     - 1, 2, 3 and 4 times 983,040
+     - 21, 22, 23, 23
+   * - S x acc + 2\ :sup:`13`
+     - 5,793 x 3,932,160 + 2\ :sup:`13`
+     - 36
+
+A symbol takes four cycles from ``symbol_valid`` to ``rhat_valid``: the
+levels and taps are loaded, taps 0 to ``REMOD_MULTIPLIERS`` - 1 are multiplied
+and accumulated, the remaining taps follow with the scaling of I, and Q is
+scaled last. Lower taps are always formed before higher ones, and each tap
+unit adds the partial sum registered for the previous symbol, or zero under a
+burst's first symbol. The cycle flags are pipeline registers, so the stall
+freezes them with the data. S enters the multiplier as a positive 14-bit
+operand against the signed sum.
+
+``rhat`` and ``received`` are complete in the cycle in which ``rhat_valid`` is
+high, and the tracker registers both in that cycle. The I part and
+``received`` change in the next cycle when symbols come two cycles apart. The
+modulation code travels with the unscaled sum, so a burst that follows
+directly is scaled by its own S even though stage 1 drains a burst before it
+takes the next.
 
 Tracker
 ~~~~~~~
@@ -463,8 +512,16 @@ before the capturing flop's setup. Scan flops cost about 0.2 ns of that.
        (7.8 ns by Liberty estimate before placement)
    * - Symbol broadcast
      - one cycle
-     - one register feeds every tap multiplier, and each multiplier has its
+     - two 4-bit level registers feed every tap unit, and each unit has its
        own tap register
+   * - Remodulator tap cycle
+     - 7.8 ns
+     - Booth rows of a 16 x 5 product and the partial sum in one 8-row
+       carry-save tree, then a 23-bit add
+   * - Remodulator scaling
+     - 7.8 ns
+     - select I or Q, 23 x 14 Booth product with the rounding constant in an
+       8-row tree, 36-bit add and ``sat16``
    * - Stall
      - one cycle to every clock-gate enable and SRAM wrapper
      - registered ``stall_q``, buffered by the flow
@@ -550,7 +607,8 @@ Measured in the unit tests and the testbench on the RTL:
    * - Stage
      - 512-symbol burst
    * - Stage 1
-     - 1,024 cycles of symbols and about 30 of overhead
+     - 1,024 cycles of symbols and about 31 of overhead (the remodulator's
+       scaling cycle added one)
    * - Stage 2
      - 15 segments of 64, one inverse frame of 64, and about 124 cycles of
        FFT latency and frame alignment: 1,148 to 1,152

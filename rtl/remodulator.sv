@@ -165,7 +165,7 @@ module remodulator #(
   // Load the decided levels that every tap unit takes
   logic [3:0]  level_i;
   logic [3:0]  level_q;
-  logic [1:0]  scale_code;
+  logic [1:0]  symbol_code;
   logic [23:0] symbol_received;
   logic        symbol_first;
 
@@ -173,7 +173,7 @@ module remodulator #(
     if (symbol_valid) begin
       level_i         <= level(modulation, symbol_word[27:24]);
       level_q         <= level(modulation, symbol_word[31:28]);
-      scale_code      <= modulation[2] ? 2'd3 : modulation[1:0];
+      symbol_code     <= modulation[2] ? 2'd3 : modulation[1:0];
       symbol_received <= symbol_word[23:0];
       symbol_first    <= start_pending | start;
     end
@@ -279,6 +279,15 @@ module remodulator #(
 
     assign state_i[m] = 23'($signed(kept_i));
     assign state_q[m] = 23'($signed(kept_q));
+  end
+
+  // Carry the modulation with the sum
+  // The next burst's first symbol may load while this one's Q part is still to be scaled.
+  logic [1:0] scale_code;
+
+  always_ff @(posedge gated_clk) begin
+    if (loaded)
+      scale_code <= symbol_code;
   end
 
   // Scale the sum by S, I in the second cycle and Q in the third, and round
