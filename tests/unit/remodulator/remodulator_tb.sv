@@ -50,6 +50,11 @@ module remodulator_tb;
   string vectors;
   int    seed = 1;
   int    stall_percent = 30;
+  int    stall_offset = -1;
+  bit    stall_sweep = 1'b0;
+  int    offset;
+  int    stalled_cycles = 0;
+  logic [15:0] stall_plan = 16'd0;
   int    symbols;
   int    bursts;
   int    sent = 0;
@@ -74,6 +79,8 @@ module remodulator_tb;
       vectors = ".";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("stall_offset=%d", stall_offset));
+    stall_sweep = $test$plusargs("stall_sweep");
     void'($urandom(seed));
     $readmemh({vectors, "/counts.hex"}, counts);
     symbols = int'(counts[0]);
@@ -81,7 +88,14 @@ module remodulator_tb;
     $readmemh({vectors, "/stimulus.hex"}, stimulus, 0, symbols - 1);
     $readmemh({vectors, "/expected.hex"}, expected, 0, symbols - 1);
     $readmemh({vectors, "/taps.hex"}, burst_taps, 0, bursts - 1);
-    $display("remodulator: %0d bursts, %0d symbols, seed %0d, stall %0d%%", bursts, symbols, seed, stall_percent);
+    if (stall_sweep)
+      $display("remodulator: %0d bursts, %0d symbols, seed %0d, one stall at 0 to 7 cycles after each symbol",
+               bursts, symbols, seed);
+    else if (stall_offset >= 0)
+      $display("remodulator: %0d bursts, %0d symbols, seed %0d, one stall at cycle %0d after each symbol",
+               bursts, symbols, seed, stall_offset);
+    else
+      $display("remodulator: %0d bursts, %0d symbols, seed %0d, stall %0d%%", bursts, symbols, seed, stall_percent);
   end
 
   // Release reset
@@ -129,6 +143,11 @@ module remodulator_tb;
       if (feeding && !last_was_symbol && (!start || $urandom_range(3) == 0) && $urandom_range(3) != 0) begin
         symbol_valid = 1'b1;
         symbol_word = stimulus[sent][31:0];
+
+        // Plan one stall cycle at a fixed offset from the cycle that offers the symbol
+        offset = stall_sweep ? sent % 8 : stall_offset;
+        if (offset >= 0)
+          stall_plan[offset] = 1'b1;
         sent++;
         if (sent == symbols || stimulus[sent][35]) begin
           feeding = 1'b0;
@@ -137,7 +156,16 @@ module remodulator_tb;
       end
       last_was_symbol = symbol_valid;
     end
-    stall = ($urandom_range(99) < stall_percent);
+
+    // Stall by the plan or at random
+    if (stall_sweep || stall_offset >= 0) begin
+      stall = stall_plan[0];
+      stall_plan = stall_plan >> 1;
+    end else begin
+      stall = ($urandom_range(99) < stall_percent);
+    end
+    if (stall && rst_n)
+      stalled_cycles++;
   end
 
   // Finish
@@ -146,7 +174,7 @@ module remodulator_tb;
     while (!(sent == symbols && all_checked()))
       @(posedge clk);
     repeat (4) @(posedge clk);
-    $display("remodulator: %0d checks passed, %0d failed", passed, failed);
+    $display("remodulator: %0d checks passed, %0d failed, %0d cycles stalled", passed, failed, stalled_cycles);
     if (failed == 0 && passed == VARIANTS * symbols)
       $display("TEST PASS");
     else
