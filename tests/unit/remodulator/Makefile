@@ -51,3 +51,10 @@ GENERATOR_sweep = --mode scale,saturate --seed 20 --bursts 16
 PLUSARGS_sweep  = +seed=20 +stall_sweep
 
 include ../common/unit.mk
+
+# Run the unit test on each mutant of MUTANTS, and fail on a survivor or a mutant that does not apply
+MUTANTS ?= $(HERE)/mutants_release_1_1.txt
+
+.PHONY: mutants
+mutants:
+	$(HERE)/mutants.sh $(MUTANTS) $(RTL)
