@@ -10,7 +10,7 @@ SOURCES = $(wildcard $(RTL)/booth.sv) $(RTL)/remodulator.sv $(wildcard $(RTL)/tr
 STALL_OFFSETS = 0 1 2 3 4 5 6 7
 
 RUNS = stall30 stall0 stall70 scale scale_stall30 extremes extremes_stall30 saturate saturate_stall50 \
-       $(STALL_OFFSETS:%=offset%) sweep
+       $(STALL_OFFSETS:%=offset%) sweep overlap overlap_stall30
 
 GENERATOR_stall30 = --seed 1 --bursts 300
 PLUSARGS_stall30  = +seed=1 +stall=30
@@ -42,13 +42,20 @@ PLUSARGS_saturate  = +seed=8 +stall=0
 GENERATOR_saturate_stall50 = --mode saturate --seed 9 --bursts 6
 PLUSARGS_saturate_stall50  = +seed=9 +stall=50
 
-# One stall cycle at each offset after every symbol
+# One stall cycle at each offset after every symbol, with garbage on the inputs while stalled
 $(foreach offset,$(STALL_OFFSETS),\
   $(eval GENERATOR_offset$(offset) = --mode saturate,random --seed 1$(offset) --bursts 3)\
-  $(eval PLUSARGS_offset$(offset) = +seed=1$(offset) +stall_offset=$(offset)))
+  $(eval PLUSARGS_offset$(offset) = +seed=1$(offset) +stall_offset=$(offset) +overlap +scramble))
 
 GENERATOR_sweep = --mode scale,saturate --seed 20 --bursts 16
-PLUSARGS_sweep  = +seed=20 +stall_sweep
+PLUSARGS_sweep  = +seed=20 +stall_sweep +scramble
+
+# Bursts that start while the last one drains, mostly with another modulation
+GENERATOR_overlap = --seed 21 --bursts 150
+PLUSARGS_overlap  = +seed=21 +stall=0 +overlap
+
+GENERATOR_overlap_stall30 = --mode saturate,random --seed 22 --bursts 6
+PLUSARGS_overlap_stall30  = +seed=22 +stall=30 +overlap +scramble
 
 include ../common/unit.mk
 

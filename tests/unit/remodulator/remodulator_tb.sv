@@ -55,6 +55,10 @@ module remodulator_tb;
   int    offset;
   int    stalled_cycles = 0;
   logic [15:0] stall_plan = 16'd0;
+  bit    overlap = 1'b0;
+  bit    scramble = 1'b0;
+  bit    scrambled = 1'b0;
+  logic [164:0] held;
   int    symbols;
   int    bursts;
   int    sent = 0;
@@ -81,6 +85,8 @@ module remodulator_tb;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("stall_offset=%d", stall_offset));
     stall_sweep = $test$plusargs("stall_sweep");
+    overlap = $test$plusargs("overlap");
+    scramble = $test$plusargs("scramble");
     void'($urandom(seed));
     $readmemh({vectors, "/counts.hex"}, counts);
     symbols = int'(counts[0]);
@@ -96,6 +102,10 @@ module remodulator_tb;
                bursts, symbols, seed, stall_offset);
     else
       $display("remodulator: %0d bursts, %0d symbols, seed %0d, stall %0d%%", bursts, symbols, seed, stall_percent);
+    if (overlap)
+      $display("remodulator: each burst starts while the last one drains");
+    if (scramble)
+      $display("remodulator: inputs scrambled in stalled cycles");
   end
 
   // Release reset
@@ -106,6 +116,11 @@ module remodulator_tb;
 
   // Drive and check in unstalled cycles
   always @(negedge clk) begin
+    if (scrambled) begin
+      {start, symbol_valid, symbol_word, modulation, taps} = held;
+      scrambled = 1'b0;
+    end
+
     if (rst_n && !stall) begin
       for (int v = 0; v < VARIANTS; v++) begin
         if (rhat_valid[v]) begin
@@ -121,10 +136,10 @@ module remodulator_tb;
         end
       end
 
-      // Start a burst once the last one has left
+      // Start a burst once the last one has left, or in overlap two cycles after its last symbol
       start = 1'b0;
       symbol_valid = 1'b0;
-      if (sent < symbols && !feeding && all_checked()) begin
+      if (sent < symbols && !feeding && (overlap ? !last_was_symbol : all_checked())) begin
         if (wait_cycles > 0) begin
           wait_cycles--;
         end else begin
@@ -139,8 +154,8 @@ module remodulator_tb;
         end
       end
 
-      // Send symbols at most every other cycle
-      if (feeding && !last_was_symbol && (!start || $urandom_range(3) == 0) && $urandom_range(3) != 0) begin
+      // Send symbols at most every other cycle, in overlap often with the start
+      if (feeding && !last_was_symbol && (!start || $urandom_range(overlap ? 1 : 3) == 0) && $urandom_range(3) != 0) begin
         symbol_valid = 1'b1;
         symbol_word = stimulus[sent][31:0];
 
@@ -151,7 +166,7 @@ module remodulator_tb;
         sent++;
         if (sent == symbols || stimulus[sent][35]) begin
           feeding = 1'b0;
-          wait_cycles = $urandom_range(3);
+          wait_cycles = overlap && $urandom_range(1) ? 0 : $urandom_range(3);
         end
       end
       last_was_symbol = symbol_valid;
@@ -166,6 +181,16 @@ module remodulator_tb;
     end
     if (stall && rst_n)
       stalled_cycles++;
+
+    // Scramble the inputs that a stalled cycle must ignore, and give them back before the next cycle
+    if (stall && scramble) begin
+      held = {start, symbol_valid, symbol_word, modulation, taps};
+      {start, symbol_valid} = 2'($urandom);
+      symbol_word = $urandom;
+      modulation = 3'($urandom);
+      taps = {$urandom, $urandom, $urandom, $urandom};
+      scrambled = 1'b1;
+    end
   end
 
   // Finish
