@@ -15,7 +15,7 @@ MODES = ("random", "scale", "extremes", "saturate")
 EXTREME_TAPS = (-32768, -32767, 32767, 0)
 MAX_SUM = 4 * 2 * 32768 * 15
 
-# Output classes, each of the rebuilt value before the clamp or of the product's low 14 bits
+# Classes of an output part, by its rounded value before the clamp or by the low 14 bits of S x sum
 BOUNDARY_CLASSES = {
     "clamp_high": (32769, None),
     "over_high": (32768, 32768),
@@ -78,6 +78,8 @@ def accumulate(taps, modulation, words):
     return sums
 
 
+# Take the largest power of two in S, since S x sum steps by it in the low bits
+# The residue just under a tie is then 2^13 - 1 for QPSK and 16-QAM, 2^13 - 16 for 64-QAM and 2^13 - 4 for 256-QAM.
 def low_step(modulation):
     return SCALE[modulation] & -SCALE[modulation]
 
