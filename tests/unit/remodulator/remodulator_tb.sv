@@ -50,6 +50,15 @@ module remodulator_tb;
   string vectors;
   int    seed = 1;
   int    stall_percent = 30;
+  int    stall_offset = -1;
+  bit    stall_sweep = 1'b0;
+  int    offset;
+  int    stalled_cycles = 0;
+  logic [15:0] stall_plan = 16'd0;
+  bit    overlap = 1'b0;
+  bit    scramble = 1'b0;
+  bit    scrambled = 1'b0;
+  logic [164:0] held;
   int    symbols;
   int    bursts;
   int    sent = 0;
@@ -74,6 +83,10 @@ module remodulator_tb;
       vectors = ".";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("stall_offset=%d", stall_offset));
+    stall_sweep = $test$plusargs("stall_sweep");
+    overlap = $test$plusargs("overlap");
+    scramble = $test$plusargs("scramble");
     void'($urandom(seed));
     $readmemh({vectors, "/counts.hex"}, counts);
     symbols = int'(counts[0]);
@@ -81,7 +94,18 @@ module remodulator_tb;
     $readmemh({vectors, "/stimulus.hex"}, stimulus, 0, symbols - 1);
     $readmemh({vectors, "/expected.hex"}, expected, 0, symbols - 1);
     $readmemh({vectors, "/taps.hex"}, burst_taps, 0, bursts - 1);
-    $display("remodulator: %0d bursts, %0d symbols, seed %0d, stall %0d%%", bursts, symbols, seed, stall_percent);
+    if (stall_sweep)
+      $display("remodulator: %0d bursts, %0d symbols, seed %0d, one stall at 0 to 7 cycles after each symbol",
+               bursts, symbols, seed);
+    else if (stall_offset >= 0)
+      $display("remodulator: %0d bursts, %0d symbols, seed %0d, one stall at cycle %0d after each symbol",
+               bursts, symbols, seed, stall_offset);
+    else
+      $display("remodulator: %0d bursts, %0d symbols, seed %0d, stall %0d%%", bursts, symbols, seed, stall_percent);
+    if (overlap)
+      $display("remodulator: each burst starts while the last one drains");
+    if (scramble)
+      $display("remodulator: inputs scrambled in stalled cycles");
   end
 
   // Release reset
@@ -92,6 +116,11 @@ module remodulator_tb;
 
   // Drive and check in unstalled cycles
   always @(negedge clk) begin
+    if (scrambled) begin
+      {start, symbol_valid, symbol_word, modulation, taps} = held;
+      scrambled = 1'b0;
+    end
+
     if (rst_n && !stall) begin
       for (int v = 0; v < VARIANTS; v++) begin
         if (rhat_valid[v]) begin
@@ -107,10 +136,10 @@ module remodulator_tb;
         end
       end
 
-      // Start a burst once the last one has left
+      // Start a burst once the last one has left, or in overlap two cycles after its last symbol
       start = 1'b0;
       symbol_valid = 1'b0;
-      if (sent < symbols && !feeding && all_checked()) begin
+      if (sent < symbols && !feeding && (overlap ? !last_was_symbol : all_checked())) begin
         if (wait_cycles > 0) begin
           wait_cycles--;
         end else begin
@@ -125,19 +154,43 @@ module remodulator_tb;
         end
       end
 
-      // Send symbols at most every other cycle
-      if (feeding && !last_was_symbol && (!start || $urandom_range(3) == 0) && $urandom_range(3) != 0) begin
+      // Send symbols at most every other cycle, in overlap often with the start
+      if (feeding && !last_was_symbol && (!start || $urandom_range(overlap ? 1 : 3) == 0) && $urandom_range(3) != 0) begin
         symbol_valid = 1'b1;
         symbol_word = stimulus[sent][31:0];
+
+        // Plan one stall cycle at a fixed offset from the cycle that offers the symbol
+        offset = stall_sweep ? sent % 8 : stall_offset;
+        if (offset >= 0)
+          stall_plan[offset] = 1'b1;
         sent++;
         if (sent == symbols || stimulus[sent][35]) begin
           feeding = 1'b0;
-          wait_cycles = $urandom_range(3);
+          wait_cycles = overlap && $urandom_range(1) ? 0 : $urandom_range(3);
         end
       end
       last_was_symbol = symbol_valid;
     end
-    stall = ($urandom_range(99) < stall_percent);
+
+    // Stall by the plan or at random
+    if (stall_sweep || stall_offset >= 0) begin
+      stall = stall_plan[0];
+      stall_plan = stall_plan >> 1;
+    end else begin
+      stall = ($urandom_range(99) < stall_percent);
+    end
+    if (stall && rst_n)
+      stalled_cycles++;
+
+    // Scramble the inputs that a stalled cycle must ignore, and give them back before the next cycle
+    if (stall && scramble) begin
+      held = {start, symbol_valid, symbol_word, modulation, taps};
+      {start, symbol_valid} = 2'($urandom);
+      symbol_word = $urandom;
+      modulation = 3'($urandom);
+      taps = {$urandom, $urandom, $urandom, $urandom};
+      scrambled = 1'b1;
+    end
   end
 
   // Finish
@@ -146,7 +199,7 @@ module remodulator_tb;
     while (!(sent == symbols && all_checked()))
       @(posedge clk);
     repeat (4) @(posedge clk);
-    $display("remodulator: %0d checks passed, %0d failed", passed, failed);
+    $display("remodulator: %0d checks passed, %0d failed, %0d cycles stalled", passed, failed, stalled_cycles);
     if (failed == 0 && passed == VARIANTS * symbols)
       $display("TEST PASS");
     else
