@@ -60,7 +60,7 @@ PLUSARGS_overlap_stall30  = +seed=22 +stall=30 +overlap +scramble
 include ../common/unit.mk
 
 # Run the unit test on each mutant of MUTANTS, and fail on a survivor or a mutant that does not apply
-MUTANTS ?= $(HERE)/mutants_release_1_1.txt
+MUTANTS ?= $(HERE)/mutants_scaled_sum.txt
 
 .PHONY: mutants
 mutants:
