@@ -223,23 +223,13 @@ module levinson (
   logic [7:0][2:0] multiplier_q;
   logic [31:0]     issue_multiplicand;
   logic [31:0]     issue_multiplier;
+  logic [3:0]      coefficient_index;
 
-  always_comb begin
-    case (issue_operation)
-      SUM: begin
-        issue_multiplicand = coefficient[term];
-        issue_multiplier   = lag(lags, lag_index);
-      end
-      STEP: begin
-        issue_multiplicand = reflection;
-        issue_multiplier   = coefficient[order - pair_index];
-      end
-      default: begin
-        issue_multiplicand = reflection;
-        issue_multiplier   = reflection;
-      end
-    endcase
-  end
+  // Take a(j) as the multiplier of the sum as well as of the step, so that one coefficient select serves both.
+  // The complex product is the same either way round.
+  assign coefficient_index  = issue_operation == SUM ? term : order - pair_index;
+  assign issue_multiplicand = issue_operation == SUM ? lag(lags, lag_index) : reflection;
+  assign issue_multiplier   = issue_operation == MAGNITUDE ? reflection : coefficient[coefficient_index];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
