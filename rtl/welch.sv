@@ -103,10 +103,8 @@ module welch (
   logic [5:0]  square_bin;
   logic        square_accumulate;
   logic        square_last;
-  logic [30:0] product_i;
-  logic [30:0] product_q;
-  logic [30:0] square_i;
-  logic [30:0] square_q;
+  logic [31:0] square_total;
+  logic [31:0] square_sum;
   logic        power_valid;
   logic [5:0]  power_bin;
   logic        power_accumulate;
@@ -274,14 +272,13 @@ module welch (
     end
   end
 
-  welch_square u_square_i (
-    .value  (magnitude_i),
-    .square (product_i)
-  );
-
-  welch_square u_square_q (
-    .value  (magnitude_q),
-    .square (product_q)
+  // sum both squares in one tree, and hold the sum a cycle
+  // One carry-propagate adder closes both squares, where each square and their
+  // sum had one. The sum is at most 2 x 32768^2 = 2^31, so it fits 32 bits.
+  welch_square u_square (
+    .first          (magnitude_i),
+    .second         (magnitude_q),
+    .sum_of_squares (square_total)
   );
 
   always_ff @(posedge gated_clk) begin
@@ -290,12 +287,11 @@ module welch (
     magnitude_bin <= fft_bin;
     magnitude_accumulate <= accumulate;
     magnitude_last <= last_beat;
-    square_i <= product_i;
-    square_q <= product_q;
+    square_sum <= square_total;
     square_bin <= magnitude_bin;
     square_accumulate <= magnitude_accumulate;
     square_last <= magnitude_last;
-    power <= {1'b0, square_i} + {1'b0, square_q};
+    power <= square_sum;
     power_bin <= square_bin;
     power_accumulate <= square_accumulate;
     power_last <= square_last;
