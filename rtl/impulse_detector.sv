@@ -102,9 +102,27 @@ module impulse_detector (
   assign square_input = in_phase_done ? held_quadrature : error[15:0];
   assign input_high = square_input[15:8];
   assign input_low = square_input[7:0];
-  assign square_high = 15'(input_high * input_high);
   assign square_cross = input_high * $signed({1'b0, input_low});
-  assign square_low = input_low * input_low;
+
+  // Square each half with every cross product added once at double weight
+  // A multiplier forms each cross product twice. The high half is signed,
+  // so its sign bit s adds s * 2^14 - s * 2^8 * input_high[6:0]; the square
+  // is at most 2^14, and the sum is exact in 15 bits.
+  always_comb begin
+    square_high = {input_high[7], 14'd0} - ({8'd0, input_high[6:0] & {7{input_high[7]}}} << 8);
+    square_low = 16'd0;
+    for (int i = 0; i < 8; i++) begin
+      square_low = square_low + ({15'd0, input_low[i]} << (2 * i));
+      for (int j = i + 1; j < 8; j++)
+        square_low = square_low + ({15'd0, input_low[i] & input_low[j]} << (i + j + 1));
+    end
+    for (int i = 0; i < 7; i++) begin
+      square_high = square_high + ({14'd0, input_high[i]} << (2 * i));
+      for (int j = i + 1; j < 7; j++)
+        square_high = square_high + ({14'd0, input_high[i] & input_high[j]} << (i + j + 1));
+    end
+  end
+
   assign part_sum = {1'b0, part_high, 16'd0} + {{6{part_cross[16]}}, part_cross, 9'd0} + {16'd0, part_low};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
