@@ -36,8 +36,9 @@ export SCAN_COLUMNS = 10
 # Floorplan
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.5
-# Core fixed at RTL freeze, width and height in um, from 56% of the frozen netlist's area as floorplanned
-export CORE_SIZE = 2253.12 1500.66
+# Core fixed at RTL freeze, width and height in um, from 56% of the frozen netlist's area as floorplanned. Release 1.1
+# had 2253.12 x 1500.66 um.
+export CORE_SIZE = 2208.00 1470.42
 export CORE_MARGIN = 10
 export MACRO_HALO = 40
 export PLACE_SITE = CoreSite

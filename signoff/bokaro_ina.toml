@@ -119,6 +119,12 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizers and the tester holds both resets inactive through the shift"
 
+# Outline of release 2.0, fixed at its RTL freeze: die 2,228.16 x 1,493.10 um, 56% starting utilization at 1.5:1.
+# The limits keep release 1.1's larger outline as the bound that both releases meet.
+[[goal]]
+figure = "die_area_um2"
+max = 3327000
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
