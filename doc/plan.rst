@@ -625,96 +625,210 @@ cycles a burst, against the limit of 1,200, and stage 3 with a fit stays over
 Size
 ----
 
-The block maps to about 80,000 logic cells of the kit (buffers and ties not
-counted), against the requirements' estimate of about 33,000. The count by unit
-comes from ``make synth-units``, which synthesizes the frozen RTL with each
-unit, and each part of the spectrum engine, kept as a module of its own, and
-counts the mapped cells of each (``build/flow/units/reports/synth_units.txt``).
+The block maps to about 73,000 logic cells of the kit (buffers and ties not
+counted), against the requirements' estimate of about 33,000. Release 1.1
+mapped to about 80,000. The count by unit comes from ``make synth-units``,
+which synthesizes the RTL with each unit, and each part of the spectrum
+engine, kept as a module of its own, and counts the mapped cells of each
+(``build/flow/units/reports/synth_units.txt``). The table gives that count for
+the RTL of release 1.1 (commit 364beb5) and for the frozen RTL of release 2.0
+(commit f30a5aa), each from one run on this machine.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Logic cells
-     - Flops
-     - What makes it large
+     - Logic cells, 1.1
+     - Logic cells, 2.0
+     - Flops, 1.1
+     - Flops, 2.0
+     - What makes it large, and what changed
    * - FFT
      - 19,527
+     - 19,527
+     - 2,608
      - 2,608
      - six butterfly stages with their delay lines, two complex twiddle
        multipliers
    * - Levinson
-     - 15,089
-     - 1,011
+     - 14,883
+     - 14,645
+     - 1,027
+     - 1,027
      - complex multiply-accumulate with 35-bit sums, divider, coefficient and
-       reflection stores
+       reflection stores. The sum and the step now both take a(j) as the
+       Booth multiplier, so one coefficient select serves both.
    * - Welch
-     - 6,483
+     - 6,515
+     - 5,669
      - 295
-     - Hann window products, power squares, 32-bit sums
+     - 267
+     - Hann window products, power squares, 32-bit sums. Both squares now go
+       into one tree with one adder, and the cross products of bit 15 of a
+       magnitude, which is set only in 2\ :sup:`15` itself, are left out.
    * - Spectrum fold
-     - 4,380
-     - 655
-     - spectrum sums and the normalized fit input
+     - 4,630
+     - 4,646
+     - 692
+     - 692
+     - spectrum sums and the normalized fit input (RTL unchanged)
    * - Remodulator
      - 15,034
+     - 7,388
      - 634
-     - two complex 16 x 16 multipliers and the four taps
+     - 340
+     - four taps. Release 1.1 had two complex 16 x 16 multipliers. Release
+       2.0 has two complex 16 x 5 tap units and one 23 x 14 scaling
+       multiplier.
    * - Tracker
      - 11,252
+     - 11,050
+     - 243
      - 243
      - complex 16 x 16 multiply of gain and rebuilt sample, the gain update
+       (RTL unchanged)
    * - Pipeline control
      - 5,481
+     - 5,481
+     - 1,643
      - 1,643
      - four burst slots, each with its floor, gain, error energy and run
        records
    * - Impulse detector
      - 4,531
+     - 4,145
      - 437
-     - error power and run records
+     - 437
+     - error power and run records. The high and low halves are now squared
+       with each cross product formed once.
    * - Record
      - 3,744
+     - 3,744
+     - 1,241
      - 1,241
      - FIFO of two 11-beat records
    * - Registers, loader, SRAM wrappers and the rest
-     - 6,847
-     - 1,454
+     - 6,777
+     - 6,777
+     - 1,403
+     - 1,403
      - AXI4-Lite slave, header registers, SRAM capture registers
    * - Sum of the units
-     - 92,368
-     - 10,221
+     - 92,478
+     - 83,176
+     - 10,273
+     - 9,951
      -
-   * - Flat netlist, clean run of 8ddf54f
-     - 80,227
-     - 10,016
+   * - Flat netlist
+     - 80,268
+     - 72,546
+     - 10,068
+     - 9,746
      - as the flow synthesizes it
 
-The flat netlist that the flow builds is 13% smaller than the sum of the
-units, which were mapped without optimization across their ports. The planned
-size is therefore about 80,000 logic cells with 10,000 flops, and the units'
-shares are taken from the per-unit run.
+A unit whose RTL did not change moves by up to about 200 cells from run to
+run (the tracker here), so a rewrite that saved less than that was not kept.
+The flat netlist is 13% smaller than the sum of the units, which were mapped
+without optimization across their ports.
 
-The estimate was low because it put the remodulator's multipliers first, and
-at two multipliers the remodulator is only 16% of the cells. The spectrum
-engine is half of the block. Its FFT and Levinson units hold three of the six
-complex 16 x 16 multipliers (with the remodulator's two and the tracker's one),
-and it also has the butterflies' adders, the divider and the Welch unit's
-window and power products. About 10,000 flops come on top, all scan flops,
-most of them in the FFT's delay lines, the burst slots and the record FIFO.
+Each rewrite is exact: every output keeps its value in every cycle, and no
+port, programmer-visible register, result width or cycle count changed. Logic
+that the tracker duplicates for timing (both rounding candidates registered in
+its first loop cycle, the overflow test beside its shifter) was left alone.
+Each rewrite was judged on the floorplanned cell area, which sets the outline,
+and on the setup slack of its unit after placement (``make unit-slack``, slow
+corner, scan flops, clock gates, derate and uncertainty, wires estimated from
+placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rewrite
+     - Floorplanned cell area (um\ :sup:`2`)
+     - Placed worst setup of its unit (ns)
+   * - none (release 1.1 RTL, release 1.1 outline)
+     - 1,354,807
+     - remodulator +0.089, Levinson +0.433, Welch +0.630, impulse detector
+       +0.171
+   * - compact remodulator (commit 225bee5)
+     - 1,280,594 (-74,213)
+     - remodulator +0.149, at the release 1.1 outline
+   * - Levinson coefficient select, on 225bee5
+     - 1,279,194 (-1,400)
+     - not placed alone
+   * - Welch squares, on 225bee5
+     - 1,276,977 (-3,617)
+     - not placed alone
+   * - impulse detector squares, on 225bee5
+     - 1,281,926 (+1,332)
+     - not placed alone
+   * - Levinson and Welch together, on 225bee5
+     - 1,276,530 (-4,064)
+     - not placed alone
+   * - all four (frozen RTL, f30a5aa)
+     - 1,276,075 (-78,732 in all)
+     - remodulator +0.096, Levinson +0.239, Welch +0.447, impulse detector
+       +0.547, at the release 2.0 outline
+
+The impulse detector's rewrite alone came out 1,332 um\ :sup:`2` larger in
+the flat netlist, though 386 cells smaller by unit, and with the other three
+it made the netlist 455 um\ :sup:`2` smaller. Both figures lie within the
+spread that synthesis gives an unchanged RTL, so it was kept for its smaller
+unit count. No rewrite cost timing: every unit met setup after placement with
+0.03 ns or more, the tracker's loop being the closest, as in release 1.1.
+
+Two rewrites that would change a schedule were not made. The Levinson unit
+could form one real product a cycle with one 9-row tree in place of two
+17-row trees, for about 6,000 to 7,000 fewer cells, and its fit would take
+about 180 cycles more (stage 3 with a fit about 890 to 925 cycles). That is
+still under stage 2's 1,152 cycles a burst, but a fit already costs more
+than the 184 cycles between the 64-symbol bursts of eight channels (DR-4), so
+the mixed workload's backlog must be measured first. The FFT's twiddle
+multipliers could take the three-multiplier form for about 700 cells each, at
+the cost of a 17-bit adder ahead of the product. Both need a written plan, a
+review and placed timing before they can be made.
+
+The estimate was low because it put the remodulator's multipliers first. The
+spectrum engine is half of the block. Its FFT and Levinson units hold three of
+the four complex 16 x 16 multipliers (with the tracker's one), and it also has
+the butterflies' adders, the divider and the Welch unit's window and power
+products. About 10,000 flops come on top, all scan flops, most of them in the
+FFT's delay lines, the burst slots and the record FIFO.
 
 Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle whose starting utilization is 56%: the area
 of the netlist as floorplanned (after scan-flop replacement and before any
-repair) plus the SRAMs, over the core area. The RTL is frozen at commit
-2a4f708 with ``REMOD_MULTIPLIERS`` = 2, and the outline is fixed with it
-(``CORE_SIZE`` in the flow settings). The frozen netlist has 80,227 logic
-cells (no buffers and no ties) at synthesis. As floorplanned its cells take
-1,350,935 um\ :sup:`2` and the SRAMs 544,355 um\ :sup:`2`, so the core is
-2,253.12 x 1,500.66 um. With margins of 10.08 um (x) and 11.34 um (y), the die
-is 2,273.28 x 1,523.34 um (3.463 mm\ :sup:`2`).
+repair) plus the SRAMs, over the core area. It is set once from the frozen RTL
+(``CORE_SIZE`` in the flow settings), and no area rewrite lands after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - RTL frozen at
+     - Logic cells at synthesis
+     - Cells as floorplanned (um\ :sup:`2`)
+     - Core (um)
+     - Die (um)
+   * - 1.1
+     - 2a4f708
+     - 80,227
+     - 1,350,935
+     - 2,253.12 x 1,500.66
+     - 2,273.28 x 1,523.34 (3.463 mm\ :sup:`2`)
+   * - 2.0
+     - f30a5aa
+     - 72,546
+     - 1,276,075
+     - 2,208.00 x 1,470.42
+     - 2,228.16 x 1,493.10 (3.327 mm\ :sup:`2`)
+
+The SRAMs take 544,355 um\ :sup:`2` in both, and the margins are 10.08 um (x)
+and 11.34 um (y). The scripts of the floorplan, pins, grid and clock tree find
+the macros, rows and pins by query, so the core size is the only number that
+changed between the releases. Release 1.1 still builds from its own commit.
 
 Data flows west to east. The north row holds ``u_burst_bank0``,
 ``u_error_bank0`` and ``u_burst_power`` in R0 with their pins facing south.
