@@ -238,3 +238,134 @@ clean-checkout run to the GDS.
      - The scan pins take the burst stream's 3.4 ns in ``func``. They keep
        7.7 ns in ``shift``.
      - Sign-off timing of the closure run in both modes.
+
+Review of the derivative plan
+-----------------------------
+
+These cases came from a reading of the plan for release 2.0 (compact
+remodulator, smaller outline) by a reader who had the requirements, the plan
+and the released specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-1
+     - Flops are about half the cell area (10,016 scan flops of 63.5
+       um\ :sup:`2`) and the compact remodulator removes logic cells only,
+       so 9,000 cells at 10.2 um\ :sup:`2` shrink the die by under 5%, not a
+       tenth.
+     - medium
+     - The plan states about 5%. Release 2.0 is decided on the floorplanned
+       area of the trial synthesis, and further gain is sought in the
+       spectrum engine.
+     - Trial synthesis and floorplan of each rewrite and of the frozen RTL
+       (``doc/plan.rst``, sections Size and Floorplan): 72,546 logic cells
+       against 80,268, cells as floorplanned 1,276,075 against 1,354,807
+       um\ :sup:`2` (5.8% less), die 3.327 against 3.463 mm\ :sup:`2` (3.9%
+       less).
+   * - D-2
+     - Sharing the tracker's two rounding adders would put a 19-bit increment
+       ahead of saturation in loop cycle two, about 1.2 ns in a loop that met
+       setup by 0.006 ns with fill, and no exact test sees the loss.
+     - medium
+     - Logic duplicated for timing is named in the plan and kept. Every
+       rewrite is timed at placement before it lands.
+     - ``rtl/tracker.sv`` is unchanged since release 1.1. Placed setup by
+       unit (``make unit-slack``) for the remodulator at the release 1.1
+       outline and for the frozen RTL at the release 2.0 outline, in
+       ``doc/plan.rst``, section Size.
+   * - D-3
+     - A rewrite of 2,000 cells after the outline is set drops the starting
+       utilization to about 55.4%, outside the floorplan check's 0.5 points.
+     - low
+     - The rewrite list is closed, then the outline is set once from the flat
+       synthesis of the frozen RTL.
+     - ``make check-floorplan`` on the frozen RTL (commit f30a5aa) at its
+       outline: 61 passed, starting utilization 56.07%.
+   * - D-4
+     - A lock with the derivative's smaller die-area goal fails the lock check
+       and the goal of a checkout of release 1.1.
+     - low
+     - The locked goal stays at release 1.1's 3,463,000 um\ :sup:`2`, and the
+       configuration of release 2.0 adds its own goal of 3,327,000
+       um\ :sup:`2`.
+     - ``signoff lock`` passes in checkouts of commits 364beb5 and f30a5aa.
+       The goals of the release run are in the README.
+
+Review of the compact remodulator
+---------------------------------
+
+These cases came from a reading of the plan's remodulator section, as written
+for release 2.0, by a reader who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RM-1
+     - With symbols two cycles apart the scaled I part and ``received`` are
+       rewritten one cycle after ``rhat_valid``. A consumer that read
+       ``rhat`` in its second cycle would mix the I part of symbol n + 1
+       with the Q part of symbol n.
+     - high
+     - None in the RTL. The tracker registers ``rhat`` and ``received`` in
+       the cycle of ``rhat_valid``, and the plan now says that both are
+       complete in that cycle only.
+     - The testbench's records, bit for bit against the model, with symbols
+       two cycles apart in every burst.
+   * - RM-2
+     - A burst whose first symbol follows the last symbol of the previous
+       one by two cycles has its S loaded before the previous symbol's Q
+       part is scaled (256-QAM then QPSK: 86,895 for 9,420).
+     - high
+     - The modulation code moves with the unscaled sum (commit 225bee5). The
+       first RTL, commit e28d987, had this fault, although stage 1 never
+       starts a burst so early.
+     - Remodulator unit test, runs ``overlap``, ``overlap_stall30`` and
+       ``offset0`` to ``offset7`` (next burst two cycles after the last
+       symbol), and mutant ``scale_code_early``, which those runs catch.
+   * - RM-3
+     - The stored level has no zero code, so the partial sums cannot be
+       flushed between bursts, and with two tap units the old burst's last
+       writes land on the same edge as the new burst's load.
+     - medium
+     - Each tap unit adds zero in place of the partial sum under a burst's
+       first symbol, in whichever cycle it reads it.
+     - Unit test runs ``overlap`` and ``overlap_stall30``, and the mutant
+       that drops the clear.
+   * - RM-4
+     - The order of the tap updates was ambiguous: chaining the units within
+       a cycle, or pairing taps {0, 2} and {1, 3}, gives a direct form that
+       is wrong, and a free-running phase would scale one part twice after a
+       stall.
+     - medium
+     - The plan states that a unit adds the partial sum registered for the
+       previous symbol, lower taps come first, and the cycle flags are
+       pipeline registers that the stall freezes.
+     - Unit test with 2, 3 and 4 tap units, runs ``offset0`` to ``offset7``
+       and ``sweep`` (a stall in every cycle of a symbol), and the mutants
+       that put the state registers or the clock gate out of the stall.
+   * - RM-5
+     - An unsigned S would make the scaling unsigned (a sum of -1 with S of
+       628 gives 32,767 for 0).
+     - low
+     - The plan states that S is a positive 14-bit operand against the
+       signed sum.
+     - Mutant ``scale_unsigned``, caught by the unit test.
+   * - RM-6
+     - The size section, the stage 1 overhead, the timing budgets and the
+       outline still described release 1.1.
+     - low
+     - All four were written again for release 2.0.
+     - ``doc/plan.rst``.
