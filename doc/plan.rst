@@ -467,7 +467,8 @@ before the capturing flop's setup. Scan flops cost about 0.2 ns of that.
        own tap register
    * - Stall
      - one cycle to every clock-gate enable and SRAM wrapper
-     - registered ``stall_q``, buffered by the flow
+     - registered ``stall_q``, with a buffer tree by location to every gate
+       enable, built by the flow
    * - Burst stream inputs
      - 8.26 - 3.4 = 4.86 ns to the first register
      - registered at the west pins
@@ -532,12 +533,10 @@ The ECO keeps two things out of its repair. OpenROAD counts an antenna diode
 as a fanout load and sign-off does not, so a net that is over the fanout limit
 of 8 only by its diodes is held out of ``repair_design``. Where a register
 still misses setup after ``repair_timing``, and its launch has the slack to
-give, the ECO puts one or two buffers between its clock pin and its leaf. The
-tracker's loop registers hang on copies of one clock gate whose leaves arrive
-up to 0.35 ns apart, which is what these buffers balance. A buffer is kept
-only where the register's hold slack stays above 0.05 ns and its clock arrives
-no later than 0.47 ns after the earliest register's at slow, which keeps the
-clock tree within its 0.5 ns skew limit.
+give, the ECO puts one or two buffers between its clock pin and its leaf. A
+buffer is kept only where the register's hold slack stays above 0.05 ns and
+its clock arrives no later than 0.47 ns after the earliest register's at slow,
+which keeps the clock tree within its 0.5 ns skew limit.
 
 Stage cycles
 ------------
@@ -727,7 +726,28 @@ halved along the wider side of their box until each group holds at most 64
 sinks, and each group gets its own copy of the gate at its centre, with the
 same clock, enable and test enable. A single gate for a whole unit (2,596
 sinks in the FFT) would sit about 1.7 ns of subtree above its registers, which
-the enable paths cannot give up. The 16 gates of the RTL become 198 copies.
+the enable paths cannot give up.
+
+The tracker's gate is kept whole (``CLOCK_GATE_WHOLE``). Its two-cycle loop
+runs between its 243 registers, and when the gate was split into four copies
+on separate branches of the gate tree, their leaves arrived up to 0.35 ns
+apart, which the loop cannot give up. Under one gate the loop's registers
+share one subtree. The gate then sits one level higher above its registers,
+which its enable has room for. The 16 gates of the RTL become 198 gate
+instances.
+
+The copies of a gate share its enable, and each copy is placed at the centre
+of its own sinks, so the enable net spans the unit. Left to ``repair_design``,
+such a net became a chain of small buffers, 3.8 ns from the enable logic to
+the FFT's copy 47 in release 1.1. The stall reached the enable logic through
+placement's buffers, some of them 1.3 mm from the register at the west edge,
+and the inverted stall ran 780 um west and back. The tree stage therefore
+drives each split gate's enable, the stall and the inverted stall through
+trees by location. The loads are halved as the gates' sinks are, into groups
+of at most eight (``ENABLE_FANOUT``), each group gets a ``sg13g2_buf_8`` at
+its centre, and the buffers are grouped again until one root is left, which
+stands beside the driver. The stall's own buffers are taken out first, and its
+inverter is placed beside the register.
 
 The SRAM clock pins are taken off the clock before the tree is built, since
 the builder would put them on a tree of their own, balanced only coarsely
@@ -747,4 +767,6 @@ for the macro does not slow the logic.
 The tree must keep the skew of ``clk`` over all register and SRAM clock pins
 within 0.5 ns and its insertion delay within 3.0 ns at the slow corner, which
 ``make clock-tree-report`` checks. Half a nanosecond is what the tracker loop
-and the SRAM read paths can give up.
+and the SRAM read paths can give up. The report also prints the tracker
+loop's clock arrivals over its registers and the skew on its 20 worst paths,
+setup at slow and hold at fast, without a limit of its own.

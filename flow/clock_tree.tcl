@@ -39,6 +39,51 @@ proc split_sinks {sinks limit} {
     [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# Drive LOADS, a list of {x y iterm}, from NET through a tree of buffers by location
+# Each level groups its loads by location under one buffer at their centre. The root buffer stands beside the
+# driver, so that the long wires to the groups hang on it and not on a register or a small gate.
+proc build_tree {net loads} {
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ENABLE_BUFFER)]
+  set driver [$net getFirstOutput]
+  set levels 0
+  while {[llength $loads] > 1} {
+    set next {}
+    set groups [split_sinks $loads $::env(ENABLE_FANOUT)]
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block $master "tree_buffer_$::tree_buffers"]
+      set branch [odb::dbNet_create $block "tree_net_$::tree_buffers"]
+      set xs [lmap load $group { lindex $load 0 }]
+      set ys [lmap load $group { lindex $load 1 }]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      if {[llength $groups] == 1 && $driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach load $group {
+        set iterm [lindex $load 2]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $branch
+      }
+      [$buffer findITerm X] connect $branch
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr ::tree_buffers
+    }
+    set loads $next
+    incr levels
+  }
+  [lindex $loads 0 2] connect $net
+  return $levels
+}
+set tree_buffers 0
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
@@ -53,7 +98,19 @@ foreach gate $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $x $y $iterm]
   }
-  set groups [split_sinks $sinks $::env(CLOCK_GATE_SINKS)]
+
+  # Keep a loop unit's registers under one copy
+  # The tracker's two-cycle loop launches and captures between all of its registers, and copies of the gate on
+  # separate branches of the gate tree put up to 0.35 ns between their leaves. One copy gives them one subtree.
+  set limit $::env(CLOCK_GATE_SINKS)
+  foreach unit $::env(CLOCK_GATE_WHOLE) {
+    if {[string match $unit.* [$gate getName]]} {
+      set limit [llength $sinks]
+    }
+  }
+
+  set groups [split_sinks $sinks $limit]
+  set enable_loads {}
   set index 0
   foreach group $groups {
     set xs [lmap sink $group { lindex $sink 0 }]
@@ -62,6 +119,7 @@ foreach gate $gates {
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
     if {$index == 0} {
       $gate setLocation $x $y
+      lappend enable_loads [list $x $y [$gate findITerm GATE]]
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
       set net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
@@ -76,14 +134,120 @@ foreach gate $gates {
         $iterm disconnect
         $iterm connect $net
       }
+      lappend enable_loads [list $x $y [$copy findITerm GATE]]
     }
     incr index
   }
   puts "[$gate getName]: [llength $sinks] sinks in [llength $groups] groups"
+
+  # Drive the copies' enables through a tree by location
+  # Left to repair_design, a widened enable net became a chain of small buffers across the unit, up to 3.8 ns long
+  # to the farthest copy.
+  if {[llength $enable_loads] < 2} continue
+  set enable [[$gate findITerm GATE] getNet]
+  set levels [build_tree $enable $enable_loads]
+  puts "[$gate getName]: enable [$enable getName] drives [llength $groups] copies through $levels levels of buffers"
 }
+
+# Find the stall register and the buffers of its fanout
+# Placement's repair left the stall a tree of small buffers whose wires double back across the core (in release
+# 1.1 the inverted stall went 780 um west of the register and back). The buffers on the stall and on the inverted stall go,
+# and each polarity gets a tree by location, with the inverters beside the register.
+set stall {}
+foreach inst [$block getInsts] {
+  if {[string match u_stall_control.stall* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend stall $inst
+  }
+}
+if {[llength $stall] != 1} {
+  error "Expected one register named u_stall_control.stall*, found [llength $stall]"
+}
+set stall [lindex $stall 0]
+
+proc fanout_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName] {*}[fanout_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $buffers
+}
+
+proc stall_loads {} {
+  set loads {}
+  foreach iterm [[[$::stall findITerm Q] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Take buffers out in the database, their loads moved to their input
+# remove_buffers falls back to every buffer in the design when it finds none of the names that it is given.
+proc take_out_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    if {[llength [$output getBTerms]]} {
+      error "$name drives a block pin"
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+}
+
+set buffers [fanout_buffers [[$stall findITerm Q] getNet]]
+take_out_buffers $buffers
+set inverters {}
+foreach iterm [stall_loads] {
+  if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend inverters [$iterm getInst]
+  }
+}
+set inverted_buffers {}
+foreach inverter $inverters {
+  lappend inverted_buffers {*}[fanout_buffers [[$inverter findITerm Y] getNet]]
+}
+take_out_buffers $inverted_buffers
+puts "[$stall getName]: [llength $buffers] buffers on the stall and [llength $inverted_buffers] on its\
+  [llength $inverters] inverters removed"
+
+# Drive the stall's loads through trees by location
+lassign [$stall getLocation] stall_x stall_y
+set loads {}
+foreach iterm [stall_loads] {
+  if {[lsearch -exact $inverters [$iterm getInst]] >= 0} continue
+  lassign [[$iterm getInst] getLocation] x y
+  lappend loads [list $x $y $iterm]
+}
+set levels [build_tree [[$stall findITerm Q] getNet] $loads]
+puts "[$stall getName]: [llength $loads] loads through $levels levels of buffers"
+foreach inverter $inverters {
+  $inverter setLocation $stall_x $stall_y
+  set net [[$inverter findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y $iterm]
+  }
+  set levels [build_tree $net $loads]
+  puts "[$inverter getName]: [llength $loads] loads of the inverted stall through $levels levels of buffers"
+}
+puts "Tree buffers added: $tree_buffers"
 global_connect
 
-# Repair the enable nets that the copies widened
+# Repair the nets that the copies and trees changed
 estimate_parasitics -placement
 repair_design
 detailed_placement

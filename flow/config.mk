@@ -62,6 +62,11 @@ export SETUP_REPAIR_PASSES = 100
 # Clock tree
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_SINKS = 64
+# Units whose clock gate keeps every sink under one copy, for a loop that launches and captures across the unit
+export CLOCK_GATE_WHOLE = u_tracker
+# Buffer and fanout of the trees that carry the stall and each gate's enable
+export ENABLE_BUFFER = sg13g2_buf_8
+export ENABLE_FANOUT = 8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8

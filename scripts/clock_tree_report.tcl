@@ -53,6 +53,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set pins [all_registers -clock_pins]
 puts "Measuring [llength $pins] clock pins"
 set latencies [dict create]
+set register_arrival [dict create]
 set sram_found 0
 set unclocked {}
 foreach pin $pins {
@@ -69,6 +70,7 @@ foreach pin $pins {
     continue
   }
   dict lappend latencies [get_name [lindex $clocks 0]] [list $arrival $name $kind]
+  dict set register_arrival [get_full_name [get_cells -of_objects $pin]] $arrival
 }
 if {$sram_found != $sram_pins} {
   fail "$sram_pins SRAM clock pins in the database, $sram_found among the register clock pins"
@@ -115,6 +117,45 @@ foreach clock {clk s_axil_aclk} {
       [dict get $insertion_limit $clock]]
   }
 }
+
+# Report the tracker loop
+# Its launch and capture registers are every register of u_tracker, and a path between them has one cycle. The
+# spread is over their clock pins, and each path's skew is its capture arrival less its launch arrival.
+set loop_registers [lsort [lmap cell [get_cells u_tracker.*] {
+  if {![dict exists $register_arrival [get_full_name $cell]]} continue
+  if {[get_property $cell ref_name] eq $::env(CLOCK_GATE_CELL)} continue
+  get_full_name $cell
+}]]
+if {![llength $loop_registers]} {
+  fail "no clocked register under u_tracker"
+}
+set loop_values [lmap name $loop_registers { dict get $register_arrival $name }]
+set loop_earliest [tcl::mathfunc::min {*}$loop_values]
+set loop_latest [tcl::mathfunc::max {*}$loop_values]
+puts [format "Tracker loop at %s: %d registers, clock arrival %.3f to %.3f ns, spread %.3f ns" $corner \
+  [llength $loop_registers] $loop_earliest $loop_latest [expr {$loop_latest - $loop_earliest}]]
+
+set check [dict get {slow max fast min} $corner]
+set loop_cells [get_cells $loop_registers]
+set loop_paths [find_timing_paths -from $loop_cells -to $loop_cells -path_delay $check -scenes $corner \
+  -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint]
+if {![llength $loop_paths]} {
+  fail "no timed path between the tracker's registers at $corner"
+}
+set loop_skews {}
+puts [format "  worst %d %s paths in the loop (slack, skew, launch, capture):" [llength $loop_paths] \
+  [dict get {max setup min hold} $check]]
+foreach path $loop_paths {
+  set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  set skew [expr {[dict get $register_arrival $capture] - [dict get $register_arrival $launch]}]
+  lappend loop_skews $skew
+  if {[llength $loop_skews] <= 5} {
+    puts [format "    %.3f %+.3f %s %s" [get_property $path slack] $skew $launch $capture]
+  }
+}
+puts [format "  skew on those paths from %+.3f to %+.3f ns" [tcl::mathfunc::min {*}$loop_skews] \
+  [tcl::mathfunc::max {*}$loop_skews]]
 
 if {[llength $failures]} {
   fail "at $corner, [join $failures {, }]"
