@@ -8,7 +8,10 @@ tracker's gate whole and added the enable trees, the second also rebuilt the
 stall's fanout, and the third, the change as committed, moved the root of
 each tree beside its driver. Synthesis to detailed placement were not run
 again, since their keys did not change. The release's own databases of the
-two stages were copied aside first and measured with the same scripts.
+two stages were copied aside first and measured with the same scripts. Two
+comments of ``flow/clock_tree.tcl`` were reworded after the third run, and the
+stage ran again from the committed script: its database and report were byte
+for byte those of the third run, so the global route's key did not change.
 
 Tracker loop
 ------------

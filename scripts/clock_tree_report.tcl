@@ -119,8 +119,8 @@ foreach clock {clk s_axil_aclk} {
 }
 
 # Report the tracker loop
-# Its launch and capture registers are every register of u_tracker, and a path between them has one cycle. The
-# spread is over their clock pins, and each path's skew is its capture arrival less its launch arrival.
+# Every register of u_tracker counts as a loop register. The spread is over their clock pins, and a path's skew is
+# its capture register's late arrival less its launch register's, without the pessimism that timing removes.
 set loop_registers [lsort [lmap cell [get_cells u_tracker.*] {
   if {![dict exists $register_arrival [get_full_name $cell]]} continue
   if {[get_property $cell ref_name] eq $::env(CLOCK_GATE_CELL)} continue
