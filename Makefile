@@ -32,7 +32,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES = $(wildcard flow/sdc/*.sdc)
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: FORCE synth synth-units scan floorplan grid global-place detail-place place clock-tree global-route detail-route routed-fill eco final gds fill views power-sources signoff ci-flow check-flow check-floorplan \
+.PHONY: FORCE synth synth-units scan floorplan grid global-place detail-place place clock-tree global-route detail-route routed-fill eco-fill eco final gds fill views power-sources signoff ci-flow check-flow check-floorplan \
 	check-floorplan-selftest early clean-flow run-tcl ci-checks handoff handoff-selftest fill-selftest pin-map own-checks signoff-run release
 
 # Stage keys
@@ -174,11 +174,12 @@ $(FLOW_BUILD)/9_detail_route.odb: $(FLOW_BUILD)/keys/detail_route.key
 
 detail-route: $(FLOW_BUILD)/9_detail_route.odb
 
-# Fill of the routed layout
-# The ECO repairs setup on wires that see the fill, so the routed database is streamed and filled as the final one
-# will be. The stream goes through a flow variant of its own, so that it leaves the final layout's files alone, and
-# only the fill's rectangles are kept. The fill is timing-aware: a first fill is timed on the database, and the
-# second keeps a larger space from the wires of the paths that came within CRITICAL_WINDOW of their limit.
+# Fill of a routed layout
+# The ECO repairs setup on wires that see the fill, so each routed database that a round starts from is streamed and
+# filled as the final one will be. The stream goes through a flow variant of its own, so that it leaves the final
+# layout's files alone, and only the fill's rectangles are kept. The fill is timing-aware: a first fill is timed on
+# the database, and the second keeps a larger space from the wires of the paths that came within CRITICAL_WINDOW of
+# their limit.
 ROUTED_VARIANT = routed
 ROUTED_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
 ROUTED_LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ROUTED_VARIANT)
@@ -200,41 +201,67 @@ define timing_aware_fill
 endef
 OPENROAD_SLOW = env CORNERS=slow CRITICAL_WINDOW=$(CRITICAL_WINDOW) $(OPENROAD)
 
+# routed_fill STAGE NUMBER: stream the database of STAGE and leave its fill in NUMBER_fill.boxes
+define routed_fill
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
+	mkdir -p $(ROUTED_RESULTS) $(ROUTED_LOGS)
+	STREAM_STAGE=$(1) STREAM_DEF=$(ROUTED_RESULTS)/6_final.def $(OPENROAD) flow/stream_def.tcl \
+	  2>&1 | tee $(LOGS)/$(2)_stream_def.log
+	$(TIME) $(ORFS) FLOW_VARIANT=$(ROUTED_VARIANT) do-gds 2>&1 | tee $(LOGS)/$(2)_gds.log
+	$(call timing_aware_fill,$(ROUTED_RESULTS)/6_final.gds,$(FLOW_BUILD)/$(1).odb,$(FLOW_BUILD)/$(2)_filled.gds,$(FLOW_BUILD)/$(2)_fill)
+	rm -f $(FLOW_BUILD)/$(2)_filled.gds
+endef
+
 $(FLOW_BUILD)/keys/routed_fill.key: $(FLOW_BUILD)/9_detail_route.odb FORCE
 	$(call stage_key,$< flow/stream_def.tcl $(FILL_INPUTS),$(ADDITIONAL_GDS) $(CRITICAL_WINDOW))
 
 $(FLOW_BUILD)/9_fill.boxes: $(FLOW_BUILD)/keys/routed_fill.key
-	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
-	mkdir -p $(ROUTED_RESULTS) $(ROUTED_LOGS)
-	STREAM_STAGE=9_detail_route STREAM_DEF=$(ROUTED_RESULTS)/6_final.def $(OPENROAD) flow/stream_def.tcl \
-	  2>&1 | tee $(LOGS)/9_stream_def.log
-	$(TIME) $(ORFS) FLOW_VARIANT=$(ROUTED_VARIANT) do-gds 2>&1 | tee $(LOGS)/9_gds.log
-	$(call timing_aware_fill,$(ROUTED_RESULTS)/6_final.gds,$(FLOW_BUILD)/9_detail_route.odb,$(FLOW_BUILD)/9_filled.gds,$(FLOW_BUILD)/9_fill)
-	rm -f $(FLOW_BUILD)/9_filled.gds
+	$(call routed_fill,9_detail_route,9)
 
 routed-fill: $(FLOW_BUILD)/9_fill.boxes
 
-# Timing ECO on the routed wires
-# It repairs what is left on the extracted wires, and copies the routed database through when nothing needs repair.
-# The final stage reads its output.
-$(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb $(FLOW_BUILD)/9_fill.boxes FORCE
-	$(call stage_key,$(filter-out FORCE,$^) flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES),$(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) \
-	  $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
-	  $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
-	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
+# Timing ECO on the routed wires, in two rounds
+# Each round repairs what is left on the extracted wires, with the fill of the database that it starts from, and
+# copies that database through when nothing needs repair. The nets that a round changes are timed without fill
+# until they are routed again, so the second round starts from the first one's routed result and its own fill. The
+# final stage reads the second round's output.
+ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES)
+ECO_SETTINGS = $(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
+	$(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
+	$(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS)
 
-# The wires are extracted in a session of their own, since the extractor rewrites them into paths that the detailed
+# eco_round INPUT FILL OUTPUT: repair the database of stage INPUT with the fill rectangles FILL into stage OUTPUT
+# The wires are extracted in sessions of their own, since the extractor rewrites them into paths that the detailed
 # router reads back wrongly.
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/keys/eco.key
-	$(TIME) env EXTRACT_STAGE=9_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_eco_extract.log
-	$(TIME) env EXTRACT_STAGE=9_detail_route EXTRACT_FILL=$(FLOW_BUILD)/9_fill.boxes $(OPENROAD) flow/extract.tcl \
-	  2>&1 | tee $(LOGS)/10_eco_extract_fill.log
-	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+define eco_round
+	$(TIME) env EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(3)_extract.log
+	$(TIME) env EXTRACT_STAGE=$(1) EXTRACT_FILL=$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(3)_extract_fill.log
+	$(TIME) env ECO_INPUT=$(1) ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3).log
+endef
 
-eco: $(FLOW_BUILD)/10_eco.odb
+$(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/9_detail_route.odb $(FLOW_BUILD)/9_fill.boxes FORCE
+	$(call stage_key,$(filter-out FORCE,$^) $(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/keys/eco.key
+	$(call eco_round,9_detail_route,$(FLOW_BUILD)/9_fill.boxes,10_eco)
+
+$(FLOW_BUILD)/keys/eco_fill.key: $(FLOW_BUILD)/10_eco.odb FORCE
+	$(call stage_key,$< flow/stream_def.tcl $(FILL_INPUTS),$(ADDITIONAL_GDS) $(CRITICAL_WINDOW))
+
+$(FLOW_BUILD)/10_fill.boxes: $(FLOW_BUILD)/keys/eco_fill.key
+	$(call routed_fill,10_eco,10)
+
+$(FLOW_BUILD)/keys/eco_2.key: $(FLOW_BUILD)/10_eco.odb $(FLOW_BUILD)/10_fill.boxes FORCE
+	$(call stage_key,$(filter-out FORCE,$^) $(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(FLOW_BUILD)/10_eco_2.odb: $(FLOW_BUILD)/keys/eco_2.key
+	$(call eco_round,10_eco,$(FLOW_BUILD)/10_fill.boxes,10_eco_2)
+
+eco-fill: $(FLOW_BUILD)/10_fill.boxes
+eco: $(FLOW_BUILD)/10_eco_2.odb
 
 # Final database, netlist, abstract, SPEF and SDC
-$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/10_eco.odb FORCE
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/10_eco_2.odb FORCE
 	$(call stage_key,$< flow/final.tcl flow/load.tcl $(SDC_FILES),)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/keys/final.key

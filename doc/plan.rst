@@ -503,14 +503,18 @@ couples at least as much as a floating one, so this is an upper bound on what
 the fill costs. On the release layout it added 13% to the net capacitance and
 took the worst setup from +0.011 to -0.700 ns (``runs/fill_timing.rst``).
 Setup is repaired to 0.25 ns at slow. The nets of every cell that the repair
-sizes or adds lose their extracted wires and are estimated from placement and
-without fill until they are routed again. With a margin of 0.06 ns the repair
-read +0.062 ns and the extraction of its routed result with its own fill
--0.135 ns, an error of 0.2 ns. The margin is that error and the 0.03 ns that
-the estimate needed before the fill. With it the repair read +0.239 ns and the
-routed result +0.006 ns with its fill on ground (``runs/fill_timing.rst``). A
-second round on the first one's result and fill was tried and stopped inside
-the repair (RSZ-0074), so the ECO runs once.
+sizes or adds lose their extracted wires and are estimated from the global
+router's routes, without fill, until they are routed again. With a margin of
+0.06 ns the repair read +0.062 ns and the extraction of its routed result with
+its own fill -0.135 ns, an error of 0.2 ns. The margin is that error and the
+0.03 ns that the estimate needed before the fill. With it the repair read
++0.239 ns and the routed result +0.006 ns with its fill on ground
+(``runs/fill_timing.rst``). The ECO therefore runs in two rounds with the same
+margin. The first round's routed result is streamed and filled as the routed
+layout was (``make eco-fill``), and the second round repairs it with that fill
+in its slow extraction, so that only the nets that the second round changes are
+timed without fill. The run record "ECO rounds on the fill" gives the two
+rounds' readings against the final layout's.
 
 The fill is timing-aware. Each fill, of the routed layout and of the final
 GDS, runs twice: the database is timed at slow in ``func`` with the first fill

@@ -4,7 +4,9 @@ source flow/load.tcl
 set ::clock_tree_built 1
 set build $::env(FLOW_BUILD)
 set report_folder $build/reports
-open_stage 9_detail_route
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $input
 set block [ord::get_db_block]
 set started [clock seconds]
 
@@ -48,7 +50,7 @@ remove_fillers
 # those nets lost their extracted wires and were timed as wire loads, and the repair's own figures read 0.6 ns
 # better than the extraction of its result.
 estimate_parasitics -placement
-set spef $build/9_detail_route
+set spef $build/$input
 read_spef -corner slow $spef.max.spef
 foreach corner {fast typ} {
   read_spef -corner $corner $spef.nominal.spef
@@ -66,7 +68,7 @@ proc report_timing_to {name} {
   report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_count 1 >> $report
   puts [exec head -5 $report]
 }
-report_timing_to 10_eco_before
+report_timing_to ${output}_before
 
 # Record cells and connections
 # A cell counts as changed when its master, location or orientation differs, a net when its pins differ.
@@ -99,6 +101,15 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 global_route -start_incremental
 
+# Load the guides into the global router
+# On a database with detailed wires, the incremental start sets up the router's grid but loads no routes, and a
+# repair on a routed design builds each rebuffered net's tree from the router's routes. Without this, every net
+# that the repair had not yet changed read as unrouted, and the second round stopped with RSZ-0074 (a tree that
+# reached only the loads in the driver's own grid cell).
+if {![grt::have_routes]} {
+  error "the global router read no routes from the guides of $input"
+}
+
 # Hold nets over the fanout limit by their diodes alone
 # The repair counts an antenna diode as a fanout load and sign-off does not. On the run of c60ed6b every net over
 # the limit of 8 was over it by its diodes alone, and the buffers that the repair added there cost the stall path to
@@ -126,8 +137,22 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_buffer_removal
+# Repair setup, without rebuffering once the rebuffering stops
+# On a routed design the repair legalizes each cell that it resizes, and may move it to another row. The global
+# router can then route the cell's net to another grid cell than the one that its pin is read in, and rebuffering
+# that net stops the repair with RSZ-0074. The repair keeps what it did and goes on without rebuffering.
+proc repair_setup {} {
+  set options [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) \
+    -skip_buffer_removal]
+  if {[catch {repair_timing {*}$options} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO: the setup repair stopped with $message, so it goes on without rebuffering"
+    repair_timing {*}$options -skip_buffering
+  }
+}
+repair_setup
 
 # Delay the clocks of registers that still fail
 # The tracker's loop registers hang on copies of one clock gate whose leaves arrive up to 0.35 ns apart, so a
@@ -153,7 +178,14 @@ proc register_slacks {inst} {
   }
   return [list $capture [pin_slack $name/Q slack_max] $hold [pin_slack $name/CLK arrival_max_rise]]
 }
-proc add_clock_buffer {inst cell name} {
+proc add_clock_buffer {inst cell} {
+  # Take the first free name, since a second round finds the first one's buffers
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst clock_delay_$index] ne "NULL" || [$block findNet clock_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set name clock_delay_$index
   set net [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/CLK] \
@@ -189,7 +221,7 @@ proc delay_capture_clocks {margin hold_margin skew_limit} {
       set best_cell ""
       set best_worst [expr {min($capture, $launch)}]
       foreach cell {sg13g2_buf_1 sg13g2_buf_4} {
-        set buffer [add_clock_buffer $inst $cell clock_delay_$count]
+        set buffer [add_clock_buffer $inst $cell]
         lassign [register_slacks $inst] new_capture new_launch new_hold new_latency
         set worst [expr {min($new_capture, $new_launch)}]
         if {$new_hold >= $hold_margin && $new_latency <= $latest && $worst > $best_worst + 0.005} {
@@ -199,7 +231,7 @@ proc delay_capture_clocks {margin hold_margin skew_limit} {
         remove_buffers [list [$buffer getName]]
       }
       if {$best_cell eq ""} { break }
-      add_clock_buffer $inst $best_cell clock_delay_$count
+      add_clock_buffer $inst $best_cell
       incr count
       lassign [register_slacks $inst] capture launch hold latency
     }
@@ -210,9 +242,10 @@ proc delay_capture_clocks {margin hold_margin skew_limit} {
   return $count
 }
 if {[delay_capture_clocks $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SKEW_LIMIT)]} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) -skip_buffer_removal
+  repair_setup
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_timing_to ${output}_repaired
 
 # Legalize new and changed cells only
 set held {}
@@ -256,8 +289,8 @@ puts "ECO: $changed_cells new or changed cells, [dict size $touched] nets to rou
 # Pass the routed database through when nothing changed
 # The extraction and the fill removal live only in this session, so the input file is copied as it is.
 if {$changed_cells == 0 && [dict size $touched] == 0} {
-  file copy -force $build/9_detail_route.odb $build/10_eco.odb
-  puts "Nothing to repair: $build/10_eco.odb is a copy of 9_detail_route.odb"
+  file copy -force $build/$input.odb $build/$output.odb
+  puts "Nothing to repair: $build/$output.odb is a copy of $input.odb"
   exit
 }
 
@@ -268,7 +301,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_folder/10_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_folder/${output}_congestion.rpt
 
 # Route the nets without wires
 # The detailed router keeps the wires it reads and routes only the nets that have none.
@@ -285,7 +318,7 @@ if {[llength $missing]} {
   puts "ECO: no stored pin access for [join $missing {, }], so the route computes pin access over the block"
   set route_options [lrange $route_options 1 end]
 }
-detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$route_options
+detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$route_options
 
 # Repair antennas on the new wires
 # A round runs as the detailed-route stage's rounds do, with pin access computed again over the block. A diode that
@@ -298,19 +331,19 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr r
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $report_folder/10_eco_route_drc.rpt {*}$antenna_options
+  detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$antenna_options
 }
-check_antennas -report_file $report_folder/10_eco_antennas.txt
+check_antennas -report_file $report_folder/${output}_antennas.txt
 check_placement
 
-save_stage 10_eco
+save_stage $output
 
 # Extract and time the result without fill
 # The extractor rewrites the wires into ordered paths, so it runs after the database is saved. The result's own fill
 # is timed after the final stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $build/10_eco
+set spef $build/$output
 write_spef $spef.nominal.spef
 set factor $::env(ECO_MAX_RC)
 adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
@@ -319,6 +352,6 @@ read_spef -corner slow $spef.max.spef
 foreach corner {fast typ} {
   read_spef -corner $corner $spef.nominal.spef
 }
-report_timing_to 10_eco_after
+report_timing_to ${output}_after
 file delete $spef.nominal.spef $spef.max.spef
 puts "ECO: [expr {[clock seconds] - $started}] s"

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage 10_eco
+open_stage 10_eco_2
 set build $::env(FLOW_BUILD)
 
 # Connect every cell that the flow added
