@@ -262,3 +262,7 @@ Not checked
 - The cause of RSZ-0074 in the second round, which is no longer in the flow.
 - Timing with the fill in the shift mode, which has over 17 ns of setup slack
   without it.
+
+Later: the run record "ECO rounds on the fill" found the cause of RSZ-0074
+(the incremental global router had loaded no routes) and put the second round
+back into the flow.

@@ -60,6 +60,9 @@ release 1.1, clean 364beb5    global route    -0.20     -4.51     0.10       0  
 release 1.1, clean 364beb5    ECO with fill   0.21      0.00      0.05       n/a       0    n/a              release_1_1.rst
 release 1.1, clean 364beb5    final, GDS      0.35      0.00      0.05       0         0    1,592,597        release_1_1.rst
 364beb5, final fill on VSS    final, GDS      0.042     0.00      0.057      n/a       n/a  n/a              release_1_1.rst
+release 1.1, second ECO       second ECO      0.29      0.00      0.05       n/a       0    n/a              eco_fill_rounds.rst
+release 1.1, second ECO       final, GDS      0.35      0.00      0.05       0         0    n/a              eco_fill_rounds.rst
+second ECO, fill on VSS       final, GDS      0.163     0.00      0.057      n/a       n/a  n/a              eco_fill_rounds.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -71,8 +74,10 @@ It is not in the repository.
 
 The rows with the fill on VSS are ``make fill-timing``, with sign-off's capacitance scaling and the fill tied to
 ground, an upper bound for floating fill. The ECO row of 6a43c3d is the ECO's own extraction without fill after its
-route, and the second ECO row is that round's reading before its repair stopped (RSZ-0074). The ECO of 6a43c3d
-repaired setup to a margin of 0.06 ns, that of 36bcda4 to 0.25 ns.
+route, and the second ECO row of 3a8d606 is that round's reading before its repair stopped (RSZ-0074). The ECO of
+6a43c3d repaired setup to a margin of 0.06 ns, that of 36bcda4 to 0.25 ns. The second ECO rows of release 1.1 come
+from a second round run on the release's first round (commit 23dad7c, 4 threads), and the ECO row there is its
+own extraction without fill after its route.
 
 The chip-top views of the clean run of 8ddf54f, and the density of its GDS with and without a fill trial, are in
 handoff_views.rst.
