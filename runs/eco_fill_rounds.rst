@@ -21,7 +21,8 @@ detailed wires sets up the router's grid but loads no routes, so every net
 that the repair had not changed yet read as unrouted. Such a net gives no tree
 (RSZ-0075, a warning) unless some of its loads sit in the driver's own grid
 cell. The tree then reaches those loads alone, and the repair stops with
-RSZ-0074. The rebuffer cell of the earlier attempt had nothing to do with it.
+RSZ-0074. The first round's rebuffer cell on the net of the earlier attempt
+was not the cause, since the routed database fails the same way.
 To show this, the repair was run with placement estimates and a setup margin
 of 0.8 ns, so that it tried to rebuffer many nets, on the release's routed
 database and on its first round's result:
@@ -34,8 +35,9 @@ database and on its first round's result:
 
 The ECO now loads the database's guides into the router right after the
 incremental start (``grt::have_routes``, which ``estimate_parasitics
--global_routing`` also calls), and stops if there are none. The guides of
-every net of both databases were present.
+-global_routing`` also calls). The router loads nothing if a single net of
+two or more pins has no guides, so the ECO stops then. Every such net of both
+databases had its guides.
 
 The failure that is left comes from the repair's own moves. On a routed design
 the repair legalizes each cell that it resizes. It sized up ``_241048_``, a
