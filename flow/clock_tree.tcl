@@ -424,6 +424,69 @@ estimate_parasitics -placement
 puts [format "s_axil_aclk mean insertion delay %.2f ns with %d buffers, clk %.2f ns" \
   [expr {[mean_latency s_axil_aclk] * 1e9}] [expr {$count + 1}] [expr {$target * 1e9}]]
 
+# Delay the earliest leaves of clk
+# The builder balances the gate tree against the register tree coarsely. At the release 2.0 outline a few register
+# leaves came out 0.575 ns ahead of the deepest gated ones, over the 0.5 ns limit. A leaf whose earliest sink is
+# more than CLOCK_LEAF_WINDOW ahead of the clock's latest sink gets a copy of itself in front, while its own latest
+# sink stays behind the clock's, and the leaves are measured again after each round.
+proc clk_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set name [$driver getName]
+    if {[dict exists $leaves $name]} {
+      lassign [dict get $leaves $name] earliest latest
+      dict set leaves $name [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
+    } else {
+      dict set leaves $name [list $arrival $arrival]
+    }
+  }
+  return $leaves
+}
+
+set leaf_delays 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set leaves [clk_leaves]
+  set latest 0
+  dict for {name range} $leaves {
+    set latest [expr {max($latest, [lindex $range 1])}]
+  }
+  set step 0.15
+  set delayed 0
+  dict for {name range} $leaves {
+    lassign $range earliest leaf_latest
+    if {$earliest >= $latest - $::env(CLOCK_LEAF_WINDOW) || $leaf_latest + $step > $latest} continue
+    set leaf [$block findInst $name]
+    set input [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_delay_$leaf_delays"]
+    set net [odb::dbNet_create $block "clknet_delay_$leaf_delays"]
+    $net setSigType CLOCK
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$leaf findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    [$leaf findITerm A] connect $net
+    incr leaf_delays
+    incr delayed
+  }
+  puts [format "Leaf delay round %d: latest clk sink %.3f ns, %d leaves delayed" $round $latest $delayed]
+  if {$delayed == 0} break
+}
+
 # Legalize the tree buffers
 estimate_parasitics -placement
 detailed_placement
