@@ -63,6 +63,12 @@ release 1.1, clean 364beb5    final, GDS      0.35      0.00      0.05       0  
 release 1.1, second ECO       second ECO      0.29      0.00      0.05       n/a       0    n/a              eco_fill_rounds.rst
 release 1.1, second ECO       final, GDS      0.35      0.00      0.05       0         0    n/a              eco_fill_rounds.rst
 second ECO, fill on VSS       final, GDS      0.163     0.00      0.057      n/a       n/a  n/a              eco_fill_rounds.rst
+e28d987, 1.1 outline          detailed place  0.06      0.00      -0.52      n/a       n/a  1,359,241        release_2_0.rst
+frozen f30a5aa, 2.0 outline   detailed place  0.03      0.00      -0.55      n/a       n/a  1,347,745        release_2_0.rst
+f30a5aa, release 1.1 tree     global route    -0.05     -0.40     0.08       0         n/a  n/a              release_2_0.rst
+e4d4484, new trees            global route    -0.05     n/a       0.08       0         n/a  n/a              release_2_0.rst
+ea6bce1, leaf delays          clock tree      0.01      n/a       0.10       n/a       n/a  n/a              release_2_0.rst
+ea6bce1, leaf delays          global route    -0.03     -0.07     0.07       0         n/a  n/a              release_2_0.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -90,3 +96,6 @@ Release 1.1 is the clean-checkout run of commit 364beb5, ``make signoff`` and th
 the wall time of each stage, the release run's result and the one run of sign-off's DRC with the density rules on its
 filled GDS, in release_1_1.rst. Its cell area is sign-off's. Its stages equal those of the clean clone in
 timing_aware_fill.rst byte for byte, so the ECO and fill rows there and here are one layout.
+
+The rows of release_2_0.rst before the clean-checkout run were built on 4 threads in working folders, the placements
+of the rewrites and the frozen RTL and two passes of the frozen RTL through the global route at its outline.
