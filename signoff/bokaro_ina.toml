@@ -59,10 +59,6 @@ output_ns = [0.0, 3.4]
 # rests on the check's random runs.
 [[retimed]]
 registers = [
-  "u_remodulator.product_i_sum",
-  "u_remodulator.product_i_carry",
-  "u_remodulator.product_q_sum",
-  "u_remodulator.product_q_carry",
   "u_spectrum_engine.u_fft.u_twiddle1.product_i_sum",
   "u_spectrum_engine.u_fft.u_twiddle1.product_i_carry",
   "u_spectrum_engine.u_fft.u_twiddle1.product_q_sum",
