@@ -287,7 +287,8 @@ and the released specification.
      - The rewrite list is closed, then the outline is set once from the flat
        synthesis of the frozen RTL.
      - ``make check-floorplan`` on the frozen RTL (commit f30a5aa) at its
-       outline: 61 passed, starting utilization 56.07%.
+       outline and in the clean-checkout run of commit ea6bce1: 61 passed,
+       starting utilization 56.07%.
    * - D-4
      - A lock with the derivative's smaller die-area goal fails the lock check
        and the goal of a checkout of release 1.1.
@@ -295,8 +296,10 @@ and the released specification.
      - The locked goal stays at release 1.1's 3,463,000 um\ :sup:`2`, and the
        configuration of release 2.0 adds its own goal of 3,327,000
        um\ :sup:`2`.
-     - ``signoff lock`` passes in checkouts of commits 364beb5 and f30a5aa.
-       The goals of the release run are in the README.
+     - ``signoff lock`` passes in checkouts of commits 364beb5, f30a5aa and
+       84b0edb. Sign-off's goals check passed 3 of 3 on the layout of
+       ea6bce1 (the die under both 3,463,000 and 3,327,000 um\ :sup:`2`),
+       and on release 1.1's layout in its release run.
 
 Review of the compact remodulator
 ---------------------------------

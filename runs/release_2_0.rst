@@ -127,3 +127,194 @@ then 9 leaves:
      - -0.03, +0.07, -0.07 ns
 
 Release 1.1's own global route read -0.20 ns of setup and -4.51 ns of TNS.
+
+Clean-checkout run of ea6bce1
+-----------------------------
+
+A fresh clone of commit ea6bce1 with ``build/`` linked to an empty folder and
+an empty HOME ran ``make signoff`` on 8 threads from 01:09 to 03:58 (2 h 48
+min). Every flow stage ran, and the flow stages took 8,776 s in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time, s
+     - Peak memory, GB
+   * - synthesis
+     - 79
+     - 1.3
+   * - scan insertion
+     - 6
+     - 0.4
+   * - floorplan
+     - 3
+     - 0.3
+   * - power grid
+     - 4
+     - 0.3
+   * - global placement
+     - 215
+     - 1.1
+   * - detailed placement
+     - 73
+     - 1.0
+   * - clock tree
+     - 286
+     - 1.4
+   * - global route
+     - 492
+     - 2.8
+   * - detailed route
+     - 2,523
+     - 6.5
+   * - routed layout: stream
+     - 11
+     - 0.8
+   * - routed layout: first fill
+     - 433
+     - 1.5
+   * - routed layout: timing with the first fill
+     - 101
+     - 1.5
+   * - routed layout: timing-aware fill
+     - 426
+     - 1.4
+   * - first ECO round: extraction without fill
+     - 48
+     - 1.2
+   * - first ECO round: extraction with fill
+     - 93
+     - 1.5
+   * - first ECO round: repair and route
+     - 1,161
+     - 7.9
+   * - ECO result: stream
+     - 14
+     - 0.8
+   * - ECO result: first fill
+     - 476
+     - 1.4
+   * - ECO result: timing with the first fill
+     - 112
+     - 1.5
+   * - ECO result: timing-aware fill
+     - 441
+     - 1.3
+   * - second ECO round: extraction without fill
+     - 42
+     - 1.2
+   * - second ECO round: extraction with fill
+     - 88
+     - 1.5
+   * - second ECO round: repair and route
+     - 594
+     - 7.5
+   * - final database
+     - 105
+     - 1.5
+   * - final GDS
+     - 12
+     - 0.8
+   * - final layout: first fill
+     - 409
+     - 1.4
+   * - final layout: timing with the first fill
+     - 96
+     - 1.5
+   * - final layout: timing-aware fill
+     - 437
+     - 1.3
+   * - flow stages in all
+     - 8,776
+     -
+
+Written by ``scripts/stage_times.py`` from the run's logs. The second ECO
+round and the fill of the first round's result are new, and together took
+1,855 s. Global placement, the global route and the detailed route were
+shorter than in release 1.1 (273, 749 and 2,781 s there).
+
+The ECO rounds read their own result as the final layout then timed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading, setup at slow
+     - Release 1.1 (one round)
+     - ea6bce1
+   * - First round, before its repair (routed fill on ground)
+     - not recorded here
+     - -0.07 ns
+   * - First round, end of its repair
+     - +0.250 ns
+     - +0.25 ns
+   * - Second round, before its repair (first round's own fill on ground)
+     - none
+     - +0.04 ns
+   * - Second round, end of its repair
+     - none
+     - +0.22 ns
+   * - Final layout, first fill on ground
+     - -0.126 ns
+     - +0.153 ns
+   * - Final layout, timing-aware fill on ground (``make fill-timing``)
+     - +0.042 ns
+     - +0.205 ns
+
+The ECO's last reading and ``make fill-timing`` now agree within 0.015 ns,
+against 0.21 ns in release 1.1. Neither round stopped with RSZ-0074. The first
+round added one clock delay buffer, as release 1.1's ECO did, and the second
+none. The worst path with the
+fill on ground is now the tracker loop (``u_tracker.up_i[18]`` to
+``u_tracker.gain_i[6]``, +0.205 ns), and the stall keeps +1.271 ns of setup
+at slow and +0.273 ns of hold at fast (``make stall-slack``). Hold with the
+fill on ground is +0.057 ns at fast.
+
+The clock tree at the final layout, ``make clock-tree-report`` on the
+extracted wires, against the same script on the final layout of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (364beb5)
+     - ea6bce1
+   * - ``clk`` skew at slow and fast
+     - 0.450, 0.232 ns
+     - 0.476, 0.206 ns
+   * - ``clk`` insertion delay at slow
+     - 1.677 to 2.127 ns
+     - 1.842 to 2.317 ns
+   * - Tracker loop, clock arrivals at slow
+     - 1.817 to 2.054 ns (0.237 ns)
+     - 1.874 to 2.164 ns (0.290 ns)
+   * - Tracker loop, skew on its 20 worst setup paths at slow
+     - -0.228 to -0.037 ns
+     - -0.147 to -0.008 ns
+   * - Tracker loop, skew on its 20 worst hold paths at fast
+     - -0.004 to +0.104 ns
+     - -0.009 to +0.067 ns
+
+The loop's worst paths lost 0.08 ns less to skew than in release 1.1, though
+the spread over all 243 registers grew, because the routed wires of the one
+subtree spread its leaves more than the estimate at the clock tree stage did
+(0.187 ns there). Release 1.1's own spread at its final layout includes the
+clock delay buffers that its ECO added.
+
+Every own check passed: ``make check-floorplan`` (61 items), ``make
+four-state``, ``make scan-shift``, ``make clock-tree-report``, ``make
+stall-slack`` and ``make fill-timing``. Sign-off failed one check:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bokaro_ina (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
+   [[retimed]] registers: 'u_remodulator.product_i_sum' matches no register of the RTL
+
+The configuration still named the released remodulator's carry-save
+registers under ``[[retimed]]``. Commit 84b0edb removes them and changes
+nothing that the flow reads. ``signoff run --only rtl`` with that
+configuration then passed on the same build, with 30 of 30,742 compare points
+resting on random cycles, the FFT's twiddle multipliers among them. The clone was
+moved to 84b0edb and ``make signoff`` ran again in the same build folder. No
+stage key changed, so only the feed points, sign-off, the own checks, the
+views and the hand-off ran again.
