@@ -318,3 +318,32 @@ resting on random cycles, the FFT's twiddle multipliers among them. The clone wa
 moved to 84b0edb and ``make signoff`` ran again in the same build folder. No
 stage key changed, so only the feed points, sign-off, the own checks, the
 views and the hand-off ran again.
+
+.. code-block:: text
+
+   SIGNOFF PASS bokaro_ina: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   HANDOFF PASS: build/handoff
+
+``make release`` then ran sign-off with the release bars on the same output
+from 04:26 to 04:48, and recorded its verdict in the hand-off manifest:
+
+.. code-block:: text
+
+   SIGNOFF PASS bokaro_ina: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   Recorded the release run in build/handoff/manifest.json: PASS, sign-off run PASS
+   HANDOFF-MANIFEST PASS: 75 files match, commit 84b0edba3a9b, sign-off PASS, release run PASS
+
+``runs/signoff.csv`` is that sign-off run's record. The figures of the layout
+are in the README's table, from ``scripts/release_figures.py`` on the build
+folder. The coverage left two branches unreached: the remodulator's
+modulation codes above 3, which the pipeline never gives it, and one arm in
+``rtl/floor_divider.sv``.
+
+This is not yet release 2.0, because the sign-off that passed ran in the build
+folder of ea6bce1 after the move to 84b0edb, not in one ``make signoff`` of
+the release commit from a fresh clone. No file that the flow reads differs
+between the two commits, so that run is expected to give the same layout, but
+it has not been run. The integration notes still describe release 1.1.
+
+Not run: the density rules and the kit's extra rules on the filled GDS, and
+sign-off of any other commit.

@@ -69,6 +69,12 @@ f30a5aa, release 1.1 tree     global route    -0.05     -0.40     0.08       0  
 e4d4484, new trees            global route    -0.05     n/a       0.08       0         n/a  n/a              release_2_0.rst
 ea6bce1, leaf delays          clock tree      0.01      n/a       0.10       n/a       n/a  n/a              release_2_0.rst
 ea6bce1, leaf delays          global route    -0.03     -0.07     0.07       0         n/a  n/a              release_2_0.rst
+clean ea6bce1, 2.0 outline    clock tree      0.01      0.00      0.10       n/a       n/a  n/a              release_2_0.rst
+clean ea6bce1, 2.0 outline    global route    -0.03     -0.07     0.07       0         n/a  n/a              release_2_0.rst
+clean ea6bce1, 2.0 outline    first ECO       0.20      0.00      0.05       n/a       0    n/a              release_2_0.rst
+clean ea6bce1, 2.0 outline    second ECO      0.29      0.00      0.05       n/a       0    n/a              release_2_0.rst
+clean ea6bce1, 2.0 outline    final, GDS      0.33      0.00      0.05       0         0    1,509,853        release_2_0.rst
+ea6bce1, final fill on VSS    final, GDS      0.205     0.00      0.057      n/a       n/a  n/a              release_2_0.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -98,4 +104,6 @@ filled GDS, in release_1_1.rst. Its cell area is sign-off's. Its stages equal th
 timing_aware_fill.rst byte for byte, so the ECO and fill rows there and here are one layout.
 
 The rows of release_2_0.rst before the clean-checkout run were built on 4 threads in working folders, the placements
-of the rewrites and the frozen RTL and two passes of the frozen RTL through the global route at its outline.
+of the rewrites and the frozen RTL and two passes of the frozen RTL through the global route at its outline. The clean
+run of ea6bce1 is on 8 threads, and its ECO rows are each round's own extraction without fill after its route; its
+cell area is sign-off's, from the sign-off configuration of 84b0edb.
