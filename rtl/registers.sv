@@ -168,9 +168,10 @@ module registers (
 
   // Hold core events until the AXI4-Lite side has sampled them, because a
   // one-cycle clk pulse can fall between two s_axil_aclk edges. An event in
-  // the cycle of the clear wins over it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the cycle of the clear wins over it. Only the AXI4-Lite reset clears the
+  // held events, so an event in the last cycles before a core reset is kept.
+  always_ff @(posedge clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       event_pending <= 3'd0;
     end else begin
       event_pending <= {fit_made, burst_dropped, record_sent} | (event_pending & ~event_seen);

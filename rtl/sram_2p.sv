@@ -30,6 +30,8 @@ module sram_2p (
   logic        readback_idle;
   logic        a_readback;
   logic        b_readback;
+  logic        a_writes_readback_word;
+  logic        b_writes_readback_word;
   logic        a_macro_enable;
   logic        b_macro_enable;
   logic        a_macro_write;
@@ -64,8 +66,13 @@ module sram_2p (
   assign a_read = a_access & ~a_pipe_write;
   assign b_read = b_access & ~b_pipe_write;
   assign readback_idle = ~a_readback_read & ~b_readback_read & ~readback_done;
-  assign a_readback = readback_request & readback_idle & ~a_access;
-  assign b_readback = readback_request & readback_idle & a_access & ~b_access;
+
+  // Hold the read-back off while the other port writes its word
+  // The macro has no conflict handling, so a read of the word that the other port writes in the same cycle is undefined.
+  assign a_writes_readback_word = a_access & a_pipe_write & (a_pipe_address == readback_address);
+  assign b_writes_readback_word = b_access & b_pipe_write & (b_pipe_address == readback_address);
+  assign a_readback = readback_request & readback_idle & ~a_access & ~b_writes_readback_word;
+  assign b_readback = readback_request & readback_idle & a_access & ~b_access & ~a_writes_readback_word;
 
   assign a_macro_enable = a_access | a_readback;
   assign b_macro_enable = b_access | b_readback;
