@@ -109,6 +109,7 @@ module bokaro_ina #(
   logic               stage2_start;
   logic [1:0]         stage2_slot;
   logic [9:0]         stage2_length;
+  logic [9:0]         stage2_base;
   logic               stage2_busy;
   logic               stage2_done;
   logic               stage3_start;
@@ -126,6 +127,9 @@ module bokaro_ina #(
 
   logic               error_read_enable;
   logic               error_read_bank;
+  logic               error_data_bank;
+  logic               error_write_bank;
+  logic [8:0]         error_consumed;
   logic [8:0]         error_read_address;
   logic               burst_power_a_enable;
   logic               burst_power_a_write;
@@ -321,8 +325,8 @@ module bokaro_ina #(
   );
 
   // Error banks, written by stage 1 and read by stage 2
-  assign error_bank0_write = error_write_enable & ~stage1_bank;
-  assign error_bank1_write = error_write_enable & stage1_bank;
+  assign error_bank0_write = error_write_enable & ~error_write_bank;
+  assign error_bank1_write = error_write_enable & error_write_bank;
   assign error_bank0_read = error_read_enable & ~error_read_bank;
   assign error_bank1_read = error_read_enable & error_read_bank;
 
@@ -456,6 +460,7 @@ module bokaro_ina #(
     .burst_read_address  (burst_read_address),
     .burst_read_data     (stage1_bank ? burst_bank1_read_data : burst_bank0_read_data),
     .error_write_enable  (error_write_enable),
+    .error_write_bank    (error_write_bank),
     .error_write_address (error_write_address),
     .error_write_data    (error_write_data),
     .kernel_start        (kernel_start),
@@ -481,6 +486,10 @@ module bokaro_ina #(
     .stage2_start        (stage2_start),
     .stage2_slot         (stage2_slot),
     .stage2_length       (stage2_length),
+    .stage2_base         (stage2_base),
+    .stage2_consumed     (error_consumed),
+    .error_read_enable   (error_read_enable),
+    .error_read_bank     (error_read_bank),
     .stage2_busy         (stage2_busy),
     .stage2_done         (stage2_done),
     .stage3_start        (stage3_start),
@@ -576,6 +585,7 @@ module bokaro_ina #(
     .stage2_start            (stage2_start),
     .stage2_slot             (stage2_slot),
     .stage2_length           (stage2_length),
+    .stage2_base             (stage2_base),
     .stage2_busy             (stage2_busy),
     .stage2_done             (stage2_done),
     .stage3_start            (stage3_start),
@@ -593,7 +603,9 @@ module bokaro_ina #(
     .error_read_enable       (error_read_enable),
     .error_read_bank         (error_read_bank),
     .error_read_address      (error_read_address),
-    .error_read_data         (error_read_bank ? error_bank1_read_data : error_bank0_read_data),
+    .error_data_bank         (error_data_bank),
+    .error_read_data         (error_data_bank ? error_bank1_read_data : error_bank0_read_data),
+    .error_consumed          (error_consumed),
     .burst_power_a_enable    (burst_power_a_enable),
     .burst_power_a_write     (burst_power_a_write),
     .burst_power_a_address   (burst_power_a_address),

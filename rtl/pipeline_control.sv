@@ -21,6 +21,7 @@ module pipeline_control (
   output logic [8:0]        burst_read_address,
   input  logic [31:0]       burst_read_data,
   output logic              error_write_enable,
+  output logic              error_write_bank,
   output logic [8:0]        error_write_address,
   output logic [31:0]       error_write_data,
 
@@ -49,6 +50,10 @@ module pipeline_control (
   output logic              stage2_start,
   output logic [1:0]        stage2_slot,
   output logic [9:0]        stage2_length,
+  output logic [9:0]        stage2_base,
+  input  logic [8:0]        stage2_consumed,
+  input  logic              error_read_enable,
+  input  logic              error_read_bank,
   input  logic              stage2_busy,
   input  logic              stage2_done,
   output logic              stage3_start,
@@ -108,7 +113,17 @@ module pipeline_control (
   logic [8:0]         write_index;
   logic [3:0]         burst_step;
   logic [15:0]        burst_multiple;
-  logic               error_bank_free;
+  logic [10:0]        next_position;
+  logic [10:0]        issue_position;
+  logic [10:0]        write_position;
+  logic [10:0]        needed_position;
+  logic [10:0]        issue_distance;
+  logic               issue_allowed;
+  logic               write_meets_read;
+  logic               held_valid;
+  logic               held_bank;
+  logic [8:0]         held_address;
+  logic [31:0]        held_data;
   logic               take;
   logic               finish;
   logic               stage2_ready;
@@ -118,6 +133,7 @@ module pipeline_control (
   logic [7:0][31:0]   floor_in_use;
   logic [7:0]         floor_in_use_valid;
   logic [3:0][9:0]    slot_length;
+  logic [3:0][10:0]   slot_position;
   logic [3:0][2:0]    slot_channel;
   logic [3:0][1:0]    slot_modulation;
   logic [3:0][7:0]    slot_sequence;
@@ -140,8 +156,7 @@ module pipeline_control (
 
   // Decide the stage moves of this cycle
   assign stage1_bank = stage1_slot[0];
-  assign error_bank_free = ~occupied[stage1_slot ^ 2'd2] | stage2_done_flags[stage1_slot ^ 2'd2];
-  assign take = stage1_state == IDLE && bank_full[stage1_bank] && !occupied[stage1_slot] && error_bank_free;
+  assign take = stage1_state == IDLE && bank_full[stage1_bank] && !occupied[stage1_slot];
   assign finish = stage1_state == DRAIN && errors_done && !detector_busy;
   assign stage2_ready = occupied[stage2_slot] & stage1_done[stage2_slot] & ~stage2_done_flags[stage2_slot];
   assign stage2_start = stage2_ready & ~stage2_active & ~stage2_busy;
@@ -167,14 +182,22 @@ module pipeline_control (
       symbol_valid <= 1'b0;
       write_index <= 9'd0;
       errors_done <= 1'b0;
+      next_position <= 11'd0;
+      issue_position <= 11'd0;
+      write_position <= 11'd0;
+      issue_allowed <= 1'b0;
     end else begin
       read_stage_1 <= burst_read_enable;
+      issue_allowed <= ~issue_distance[10];
       symbol_valid <= read_stage_1;
       case (stage1_state)
         IDLE: begin
           if (take) begin
             stage1_state <= LOOKUP;
             sequence_number <= sequence_number + 8'd1;
+            next_position <= next_position + {1'b0, bank_length[stage1_bank]};
+            issue_position <= next_position;
+            write_position <= next_position;
           end
         end
         LOOKUP: begin
@@ -193,6 +216,7 @@ module pipeline_control (
           read_phase <= ~read_phase;
           if (burst_read_enable) begin
             read_index <= read_index + 9'd1;
+            issue_position <= issue_position + 11'd1;
             if (read_index == last_index) begin
               stage1_state <= DRAIN;
             end
@@ -208,6 +232,7 @@ module pipeline_control (
       endcase
       if (error_valid) begin
         write_index <= write_index + 9'd1;
+        write_position <= write_position + 11'd1;
         if (write_index == last_index) begin
           errors_done <= 1'b1;
         end
@@ -224,7 +249,13 @@ module pipeline_control (
     end
   end
 
-  assign burst_read_enable = stage1_state == RUN && !read_phase;
+  // Hold a symbol back until stage 2 has read the word that its error overwrites
+  // The error store is a ring of 1,024 words, and positions count modulo 2,048 so that a full ring is told from an
+  // empty one. The decision is registered a cycle ahead, which is safe because stage 1 issues at most every other
+  // cycle and stage 2 only ever frees words.
+  assign needed_position = slot_position[stage2_slot] + (stage2_active ? {2'd0, stage2_consumed} : 11'd0);
+  assign issue_distance = issue_position - needed_position;
+  assign burst_read_enable = stage1_state == RUN && !read_phase && issue_allowed;
   assign burst_read_address = read_index;
   assign symbol_word = burst_read_data;
   assign kernel_start = stage1_state == THRESHOLD && detector_ready;
@@ -232,9 +263,31 @@ module pipeline_control (
   assign modulation = {1'b0, bank_modulation[stage1_bank]};
   assign step = burst_step;
 
-  assign error_write_enable = error_valid;
-  assign error_write_address = write_index;
-  assign error_write_data = error;
+  // Delay an error write by a cycle when stage 2 reads the same bank
+  // Stage 2 reads consecutive words, which alternate between the banks, and errors come at least two cycles apart,
+  // so the held write always finds its bank free in the next cycle.
+  assign write_meets_read = error_valid & error_read_enable & (error_read_bank == write_position[0]);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= write_meets_read;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (write_meets_read) begin
+      held_bank <= write_position[0];
+      held_address <= write_position[9:1];
+      held_data <= error;
+    end
+  end
+
+  assign error_write_enable = held_valid | (error_valid & ~write_meets_read);
+  assign error_write_bank = held_valid ? held_bank : write_position[0];
+  assign error_write_address = held_valid ? held_address : write_position[9:1];
+  assign error_write_data = held_valid ? held_data : error;
 
   assign detector_start = stage1_state == LOOKUP;
   assign detector_floor = floor_in_use[slot_channel[stage1_slot]];
@@ -317,6 +370,7 @@ module pipeline_control (
   always_ff @(posedge gated_clk) begin
     if (take) begin
       slot_length[stage1_slot] <= bank_length[stage1_bank];
+      slot_position[stage1_slot] <= next_position;
       slot_channel[stage1_slot] <= bank_channel[stage1_bank];
       slot_modulation[stage1_slot] <= bank_modulation[stage1_bank];
       slot_sequence[stage1_slot] <= sequence_number;
@@ -363,6 +417,7 @@ module pipeline_control (
 
   // Stage inputs and record fields
   assign stage2_length = slot_length[stage2_slot];
+  assign stage2_base = slot_position[stage2_slot][9:0];
   assign stage3_length = slot_length[stage3_slot];
   assign stage3_channel = slot_channel[stage3_slot];
 

@@ -10,6 +10,7 @@ module spectrum_engine (
   input  logic         stage2_start,
   input  logic [1:0]   stage2_slot,
   input  logic [9:0]   stage2_length,
+  input  logic [9:0]   stage2_base,
   output logic         stage2_busy,
   output logic         stage2_done,
 
@@ -31,7 +32,9 @@ module spectrum_engine (
   output logic         error_read_enable,
   output logic         error_read_bank,
   output logic [8:0]   error_read_address,
+  output logic         error_data_bank,
   input  logic [31:0]  error_read_data,
+  output logic [8:0]   error_consumed,
 
   // burst power buffer
   output logic         burst_power_a_enable,
@@ -134,6 +137,7 @@ module spectrum_engine (
     .start               (stage2_start),
     .slot                (stage2_slot),
     .length              (stage2_length),
+    .base                (stage2_base),
     .busy                (stage2_busy),
     .done                (stage2_done),
     .frame_request       (welch_frame_request),
@@ -141,7 +145,9 @@ module spectrum_engine (
     .error_read_enable   (error_read_enable),
     .error_read_bank     (error_read_bank),
     .error_read_address  (error_read_address),
+    .error_data_bank     (error_data_bank),
     .error_read_data     (error_read_data),
+    .consumed            (error_consumed),
     .sample_valid        (welch_sample_valid),
     .sample              (welch_sample),
     .fft_valid           (fft_out_valid),

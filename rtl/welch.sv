@@ -10,6 +10,7 @@ module welch (
   input  logic        start,
   input  logic [1:0]  slot,
   input  logic [9:0]  length,
+  input  logic [9:0]  base,
   output logic        busy,
   output logic        done,
 
@@ -17,11 +18,13 @@ module welch (
   output logic        frame_request,
   input  logic        frame_grant,
 
-  // error bank read
+  // error store read
   output logic        error_read_enable,
   output logic        error_read_bank,
   output logic [8:0]  error_read_address,
+  output logic        error_data_bank,
   input  logic [31:0] error_read_data,
+  output logic [8:0]  consumed,
 
   // windowed samples
   output logic        sample_valid,
@@ -67,7 +70,10 @@ module welch (
   logic        active;
   logic [1:0]  page;
   logic [3:0]  segment_total;
+  logic [9:0]  first_position;
   logic [3:0]  issue_segment;
+  logic [9:0]  read_position;
+  logic        wait_bank;
   logic        issuing;
   logic [5:0]  issue_index;
   logic [5:0]  read_index;
@@ -142,8 +148,12 @@ module welch (
     if (start) begin
       page <= slot;
       segment_total <= 4'(length[9:5] - 5'd1);
+      first_position <= base;
     end
   end
+
+  // Count the words that no later segment reads
+  assign consumed = {issue_segment, 5'd0};
 
   // issue one segment a frame
   assign frame_request = active & ~issuing & (issue_segment != segment_total);
@@ -187,12 +197,17 @@ module welch (
     end
   end
 
+  // Read the error store, whose banks hold the even and the odd words
+  assign read_position = first_position + {1'b0, issue_segment, 5'd0} + {4'd0, issue_index};
+
   always_ff @(posedge gated_clk) begin
-    error_read_bank <= page[0];
-    error_read_address <= {issue_segment, 5'd0} + {3'd0, issue_index};
+    error_read_bank <= read_position[0];
+    error_read_address <= read_position[9:1];
     read_index <= issue_index;
     wait_index <= read_index;
     data_index <= wait_index;
+    wait_bank <= error_read_bank;
+    error_data_bank <= wait_bank;
     for (int k = 0; k < 8; k++)
       weight_digits[k] <= booth_digit(weight_bits[2*k +: 3]);
     error_data <= error_read_data;
