@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
+      "+test=short_between",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +hold=6000",
       "+test=stalls +seed=3 +case=mixed",

@@ -126,6 +126,14 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final_filled.gds"
 
+# Paced bursts beyond the design's twelve runs
+# The design's bench holds the twelve runs that a bench may have, so the second paced short-burst case runs here.
+[[extra_bench]]
+top = "bokaro_ina_tb"
+files = ["tb/bokaro_ina_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=alternating"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "sram_2p"

@@ -60,6 +60,14 @@ AXIL_MINIMUM = 8
 # 41 Msym/s offered at 117.5 MHz
 CYCLES_PER_SYMBOL = 117.5 / 41.0
 
+# Eight channels of 5.12 Msym/s at 117.5 MHz, 4,096 symbols in 11,750 cycles
+CYCLES_PER_OFFERED_SYMBOL = 117.5 / (8 * 5.12)
+
+# Words waiting when a burst is offered, for a block that keeps up
+# A block that keeps up has taken every earlier burst, save at most the one still loading, when the next is offered,
+# as the mixed case holds it. A block that falls behind carries several bursts over and grows without bound.
+CARRIED_LIMIT = bm.HEADER_WORDS + 512
+
 REGISTERS = [bm.ID, bm.CTRL, bm.TRACK_STEP, bm.IMP_MULT, bm.STATUS, bm.BURST_COUNT, bm.DROP_COUNT,
              bm.RECORD_COUNT, bm.FIT_COUNT, bm.CHAN_VALID, bm.IRQ_STATUS, bm.IRQ_ENABLE]
 COUNTERS = [bm.BURST_COUNT, bm.DROP_COUNT, bm.RECORD_COUNT, bm.FIT_COUNT, bm.CHAN_VALID]
@@ -352,6 +360,44 @@ def mixed():
     script.figure(1, limit=bm.HEADER_WORDS + 512)
     script.say("mixed: counters")
     script.read_counters()
+    return script
+
+
+def paced(script, rng, lines, order):
+    """Offer each (channel, length) whole from 2.8687 cycles per symbol of all earlier bursts."""
+    script.timebase()
+    symbols = 0
+    for channel, length in order:
+        words = burst(rng, lines[channel], channel, rng.randrange(4), length)
+        script.release(round(symbols * CYCLES_PER_OFFERED_SYMBOL), len(words))
+        script.send(words)
+        symbols += length
+    script.drain()
+    script.figure(1, limit=CARRIED_LIMIT)
+    script.read_counters()
+
+
+def short_between():
+    script = Script("short_between", watchdog=140000)
+    rng = random.Random(909)
+    lines = [Channel(rng) for _ in range(8)]
+    script.say("short_between: 41 Msym/s offered, a short burst of channel 7 after each long one")
+
+    # Seven long bursts and eight short ones in each 11,750 cycles
+    period = [entry for channel in range(7) for entry in ((channel, 512), (7, 64))] + [(7, 64)]
+    paced(script, rng, lines, period * 4)
+    return script
+
+
+def alternating():
+    script = Script("alternating", watchdog=140000)
+    rng = random.Random(1010)
+    lines = [Channel(rng) for _ in range(8)]
+    script.say("alternating: 41 Msym/s offered, a short burst behind each channel's long one")
+
+    # One pair every 1,652 cycles
+    round_order = [entry for channel in range(8) for entry in ((channel, 512), (channel, 64))]
+    paced(script, rng, lines, round_order * 3)
     return script
 
 
@@ -1157,6 +1203,8 @@ def floor_fold():
 BUILDERS = {
     "workload": workload,
     "mixed": mixed,
+    "short_between": short_between,
+    "alternating": alternating,
     "framing": framing,
     "lengths": lengths,
     "readback": readback,
