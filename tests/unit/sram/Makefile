@@ -13,12 +13,15 @@ MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 BINARY := $(BUILD)/obj/Vsram_tb
 
-# Runs: seed, stalled share of cycles and busy share of pipeline cycles
-RUNS = stall30 stall0 stall70 busy100
+# Runs: seed, stalled share of cycles, busy share of pipeline cycles and share of two-port read-backs that meet a
+# write of their word on the other port
+# The sram_2p.sv of the parent of cb1b26a failed collide with port collisions in both directions.
+RUNS = stall30 stall0 stall70 busy100 collide
 PLUSARGS_stall30 = +seed=1 +stall=30 +busy=60
 PLUSARGS_stall0 = +seed=2 +stall=0 +busy=60
 PLUSARGS_stall70 = +seed=3 +stall=70 +busy=80
 PLUSARGS_busy100 = +seed=4 +stall=20 +busy=100
+PLUSARGS_collide = +seed=5 +stall=20 +busy=60 +collide=50
 
 export TMPDIR := /tmp
 

@@ -11,6 +11,7 @@ module sram_tb;
   int seed = 1;
   int stall_percent = 30;
   int busy_percent = 60;
+  int collide_percent = 0;
   int cycles = 20000;
   int cycle = 0;
   int passed = 0;
@@ -115,6 +116,9 @@ module sram_tb;
   int          single_wait = 0;
   int          dual_wait = 0;
   int          readbacks = 0;
+  int          a_meetings = 0;
+  int          b_meetings = 0;
+  int          collisions = 0;
 
   // Age the reads of one port and check the one that is due
   task automatic age_reads(input string port, input logic [31:0] data, ref logic [31:0] expected [$], ref int age [$]);
@@ -128,6 +132,7 @@ module sram_tb;
 
   always @(posedge clk) begin
     logic write;
+    logic [7:0] collide_address;
 
     cycle <= cycle + 1;
 
@@ -153,6 +158,12 @@ module sram_tb;
       if (b_enable && b_write) dual_memory[b_address] = b_write_data;
     end
     if (direct_enable) single_memory[direct_address] = direct_write_data;
+
+    // Count read-back requests that meet a write of their word on the other port
+    if (rst_n && dual_request && !dual_done && !stall) begin
+      if (!a_enable && b_enable && b_write && b_address == dual_address) a_meetings++;
+      if (a_enable && a_write && a_address == dual_address && !b_enable) b_meetings++;
+    end
 
     // Check the read-backs
     if (readback_done) begin
@@ -227,7 +238,39 @@ module sram_tb;
       end else if (!dual_request && $urandom_range(7) == 0) begin
         dual_request <= 1'b1;
         dual_address <= 8'(128 + $urandom_range(127));
+
+        // Write the requested word on one port in the request's first cycle, the other port idle
+        if ($urandom_range(99) < collide_percent) begin
+          collide_address = 8'(128 + $urandom_range(127));
+          dual_address <= collide_address;
+          stall <= 1'b0;
+          if ($urandom_range(1) == 0) begin
+            a_enable <= 1'b0;
+            b_enable <= 1'b1;
+            b_write <= 1'b1;
+            b_address <= collide_address;
+          end else begin
+            a_enable <= 1'b1;
+            a_write <= 1'b1;
+            a_address <= collide_address;
+            b_enable <= 1'b0;
+          end
+        end
       end
+    end
+  end
+
+  // Macro port monitor
+  // The macro has no conflict handling, so a read of a word that the other port writes in the same cycle is undefined,
+  // although the kit's model returns the old word.
+  always @(posedge clk) begin
+    if (u_dual.u_macro.A_MEN && u_dual.u_macro.B_MEN && u_dual.u_macro.A_ADDR == u_dual.u_macro.B_ADDR &&
+        u_dual.u_macro.A_WEN != u_dual.u_macro.B_WEN) begin
+      collisions++;
+      failed++;
+      if (collisions <= 10)
+        $display("  FAIL cycle %0d: port %s reads word %0d that port %s writes", cycle, u_dual.u_macro.A_WEN ? "B" : "A",
+                 u_dual.u_macro.A_ADDR, u_dual.u_macro.A_WEN ? "A" : "B");
     end
   end
 
@@ -236,12 +279,22 @@ module sram_tb;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("busy=%d", busy_percent));
     void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("collide=%d", collide_percent));
     void'($urandom(seed));
-    $display("seed %0d, stall %0d%%, busy %0d%%, %0d cycles", seed, stall_percent, busy_percent, cycles);
+    $display("seed %0d, stall %0d%%, busy %0d%%, collide %0d%%, %0d cycles", seed, stall_percent, busy_percent,
+             collide_percent, cycles);
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     wait (cycle == cycles);
     $display("%0d read-backs, %0d checks passed, %0d failed", readbacks, passed, failed);
+    $display("read-backs meeting a write of their word: %0d on port A, %0d on port B; %0d port collisions", a_meetings,
+             b_meetings, collisions);
+
+    // Fail a collision run whose read-backs never met a write on either port
+    if (collide_percent > 0 && (a_meetings == 0 || b_meetings == 0)) begin
+      failed++;
+      $display("  FAIL no read-back met a write of its word on each port");
+    end
     if (failed == 0 && passed > cycles / 2) begin
       $display("TEST PASS");
     end else begin
