@@ -1,4 +1,4 @@
-// Register block unit bench: core events around a core reset
+// Register block unit bench
 
 module registers_tb;
 
