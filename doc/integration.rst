@@ -204,29 +204,15 @@ Scan
 ----
 
 Every flop is a scan flop on one of eight chains. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Flops each
-     - Lockup latch
-   * - 0, 2, 4 and 6
-     - 1,258
-     - none
-   * - 1, 3 and 5
-     - 1,259
-     - none
-   * - 7
-     - 1,259
-     - ``scan_lockup_7`` after the 81 flops of ``s_axil_aclk``
-
-The lockup latch (``sg13g2_dllrq_1``) is open while ``s_axil_aclk`` is low and
-adds no shift cycle, so a full load of the chains takes 1,259 shift cycles.
-The last flop of each chain has a reset, so no scan output is unknown after
-reset. A gate-level shift of every chain on the final netlist passed in the
-run of release 1.1.
+``scan_in[k]`` to ``scan_out[k]``. Chain 7 alone crosses from ``s_axil_aclk``
+to ``clk``, through the lockup latch ``scan_lockup_7`` (``sg13g2_dllrq_1``).
+In the current layout each chain has XXX or XXX flops, and chain 7 starts
+with the XXX flops of ``s_axil_aclk`` and has its lockup latch after flop XXX.
+The latch is open while ``s_axil_aclk`` is low and adds no shift cycle, so a
+full load takes as many shift cycles as the longest chain has flops. The last
+flop of each chain has a reset, so no scan output is unknown after reset. A
+gate-level shift of every chain on the final netlist passed in the run of
+release 1.1.
 
 For the test, drive ``test_mode`` high and keep it high, bypass the clock
 divider, and hold both resets inactive. Shift with ``scan_en`` high at 25 MHz.

@@ -191,11 +191,11 @@ loader finds the framing again after a reset or a cut burst. A header word that 
 gets no number, no record and no effect on any channel. Discarding a dropped
 burst does not depend on ``CTRL.ENABLE``.
 
-``s_burst_tready`` is high while the loader has a free bank or is discarding a
-dropped burst, and ``CTRL.ENABLE`` is 1 or a burst is in progress. It is low
-while the core is in reset. Each accepted burst is numbered from 0 in arrival
-order after a core reset, and this number (modulo 256) is the record's
-sequence field.
+``s_burst_tready`` is high while a burst is in progress or being discarded,
+and between bursts while the loader has a free bank and ``CTRL.ENABLE`` is 1.
+It is low while the core is in reset. Each accepted burst is numbered from 0
+in arrival order after a core reset, and this number (modulo 256) is the
+record's sequence field.
 
 Record stream
 -------------
@@ -277,7 +277,8 @@ address (bits 12:2) is decoded. ``s_axil_wstrb`` is ignored, and every write
 updates the whole register. Every response is OKAY. A write and a read are
 served independently, and each channel takes one transfer at a time: the
 write address and data are accepted together once both are valid, and the
-response must be taken before the next write is accepted. Reserved and unused
+response must be taken before the next write is accepted. A write lands at
+the edge on which its address and data are accepted. Reserved and unused
 addresses read as 0 and ignore writes.
 
 .. list-table::
@@ -314,9 +315,9 @@ addresses read as 0 and ignore writes.
      - STATUS
      - RO
      - 0
-     - bit 0 stage 1 busy, bit 1 stage 2 busy, bit 2 stage 3 busy, bit 3 a
-       complete burst waits in a bank, bit 4 stall, bits 12:8 beats in the
-       record FIFO
+     - bit 0 stage 1 busy, bit 1 stage 2 busy, bit 2 stage 3 busy, also
+       while its record waits for room in the FIFO, bit 3 a complete burst
+       waits in a bank, bit 4 stall, bits 12:8 beats in the record FIFO
    * - 0x014
      - BURST_COUNT
      - RO
@@ -346,7 +347,8 @@ addresses read as 0 and ignore writes.
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 record sent, bit 1 burst dropped, bit 2 fit made
+     - bit 0 record sent (its last beat has left), bit 1 burst dropped, bit 2
+       fit made
    * - 0x02C
      - IRQ_ENABLE
      - RW
@@ -368,7 +370,10 @@ addresses read as 0 and ignore writes.
      - BURST_POWER
      - RO
      - 
-     - page p bin k at 0x1400 + 4 x (64p + k), the raw buffer contents
+     - page p bin k at 0x1400 + 4 x (64p + k). Page p holds B(k) of the
+       latest burst of 64 or more symbols numbered p modulo 4, and running
+       sums while the Welch unit works on it (its first segment overwrites
+       the page)
 
 Each register keeps only its defined bits, and the other bits read 0. While
 the block is idle with every record sent, STATUS reads 0x10, because the stall
@@ -376,7 +381,10 @@ is raised when no burst is ready.
 
 ``irq`` is high while any IRQ_STATUS bit and its enable are both set. The
 counters and status are core-domain values, and read 0 while the core is in
-reset.
+reset. A counter shows an event one ``clk`` cycle after the transfer that
+makes it (a burst's last word, the word at which a burst is dropped, a
+record's last beat), and IRQ_STATUS within three. A fit is shown before its
+record's last beat leaves.
 
 .. list-table:: Channel state words
    :header-rows: 1
@@ -415,9 +423,10 @@ Requests that meet
        pipeline write of the same word is free.
    * - Read-back while the record stream is held back or the block is idle
      - Completes, because stalled cycles leave the macros to read-back.
-   * - Read of IRQ_STATUS and a new event in the same cycle
-     - The event is kept and is not cleared by a write of 1 that was issued
-       before it.
+   * - Write of 1 to an IRQ_STATUS bit, or a read of it, and a new event of
+       that bit in the same cycle
+     - The event is kept and the bit stays set. A read returns the bit before
+       or after the event.
    * - Write and read of the same register at once
      - The order is free.
 
@@ -452,8 +461,10 @@ pin falls, and ends at the second rising edge after the pin rises. Between those
 edges the logic behind it is in reset and its ports accept nothing:
 ``s_burst_tready`` and ``m_rec_tvalid`` are low during a core reset, and the
 AXI4-Lite ready and valid outputs are low during an AXI4-Lite reset. A transfer
-that completes before the reset takes effect is kept. A read-back of a store
-that is waiting when the core reset takes effect completes with data 0. An
-AXI4-Lite reset abandons any transfer in progress. The first transfer after a
-reset ends may come in the next cycle. In ``test_mode`` both pins act
-directly, without the synchronizers.
+that completes before the reset takes effect is kept. A transfer on the edge
+at which a reset takes effect is not kept, and its IRQ_STATUS event may be
+lost. An event while the AXI4-Lite reset is in effect is lost. A read-back of
+a store issued during a core reset, or waiting when it takes effect,
+completes with data 0. An AXI4-Lite reset abandons any transfer in progress.
+The first transfer after a reset ends may come in the next cycle. In
+``test_mode`` both pins act directly, without the synchronizers.

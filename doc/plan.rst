@@ -854,26 +854,41 @@ Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
 Scan
 ----
 
-Every flop is a scan flop (``sg13g2_sdfrbpq``), replaced in the netlist
-before the floorplan. The flow stitches eight chains after global placement,
-when every flop has a place. The flops are shared out so that the chains differ
-by at most one flop (1,251 or 1,252 each). Each chain starts and ends on the
-free flop nearest its scan pins. The scan pins take the south edge's 7.7 ns
-in ``shift``. In ``func`` they carry no data but are still timed against
-``clk`` at 8.51 ns, where 7.7 ns would leave 0.22 ns after the uncertainty and
-the scan pin's setup time (0.34 ns at slow), less than the skew between a
-chain's first flop and the clock's mean arrival. They take the 3.4 ns of the
-burst stream there instead. The last flop of a chain has a reset, so no scan output is
-unknown after reset. The other flops of ``clk`` are cut into eight strips from
-west to east, and each strip is walked in ten columns, upward in one and
-downward in the next. The ten columns come from the strip's
-size: a strip of about 280 um by 1,500 um with 1,250 flops gives the shortest
-walk with about nine columns.
+Every flop is a scan flop (``sg13g2_sdfrbpq``), replaced in the netlist by the
+scan stage (``make scan``) before the floorplan. The flow stitches eight
+chains after global placement, when every flop has a place. Of the N scan
+flops of both clocks, chain k is given a share of floor((k + 1)N / 8) -
+floor(kN / 8). The floorplan check (``make check-floorplan``) fails when two
+chains differ by more than one flop. The integration notes, section Scan, give
+the lengths in the current layout.
 
-The 82 flops of ``s_axil_aclk`` lead chain 7, followed by a lockup latch
-(``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is low) before its ``clk``
-flops, so the chain can shift across the two trees whatever their skew. Each
-reset synchronizer's two stages are neighbours in a chain, with the first
+The ends are chosen chain by chain from chain 0. A chain starts on the free
+``clk`` flop nearest its ``scan_in`` pin (chain 7 on the free ``s_axil_aclk``
+flop) and ends on the free ``clk`` flop with a reset nearest its ``scan_out``
+pin, where a free flop is one not yet taken and not a stage of a reset
+synchronizer. No scan output is therefore unknown after reset. The scan pins
+take the south edge's 7.7 ns in ``shift``. In ``func`` they carry no data but
+are still timed against ``clk`` at 8.51 ns, where 7.7 ns would leave 0.22 ns
+after the uncertainty and the scan pin's setup time (0.34 ns at slow), less
+than the skew between a chain's first flop and the clock's mean arrival. They
+take the 3.4 ns of the burst stream there instead.
+
+The other flops of ``clk`` are sorted from west to east and cut into eight
+strips in chain order. Each strip holds its chain's share less the chain's two
+ends. Chain 7's strip holds its share less its last flop and the flops of
+``s_axil_aclk``, its first flop among them. A strip that would end between the
+two stages of the core reset synchronizer takes both, which makes its chain
+one flop longer and chain 7 one flop shorter than their shares. Each strip is
+walked in ten columns (``SCAN_COLUMNS``), upward in one and downward in the
+next. The ten columns come from the strip's size: a strip of about 280 um by
+1,500 um with an eighth of the flops gives the shortest walk with about nine
+columns.
+
+After its first flop, chain 7 walks the other ``s_axil_aclk`` flops in two
+columns. A lockup latch (``sg13g2_dllrq_1``, open while ``s_axil_aclk`` is
+low) is placed at the last of them and stands between it and the chain's first
+``clk`` flop, so the chain can shift across the two trees whatever their skew.
+Each reset synchronizer's two stages are neighbours in a chain, with the first
 ahead of the second, so no chain ends on a first stage and the first stage's
 output reaches nothing that it did not reach before. ``scan_en`` drives every
 scan enable and the clock gates' test enables. ``test_mode`` only bypasses the
