@@ -74,7 +74,7 @@ Units and data flow
      - burst banks (read)
    * - tracker
      - Forms g times the rebuilt sample, subtracts it from the received sample
-       into the 16-bit error, updates g and writes the error bank
+       into the 16-bit error, updates g and writes the error store
      - error banks (write)
    * - impulse detector
      - Flags samples whose error power exceeds the programmed multiple of the
@@ -124,7 +124,8 @@ Units and data flow
    * - ``u_error_bank0``, ``u_error_bank1``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 416.64 x 191.34
-     - 16-bit complex error, ping-pong
+     - 16-bit complex error, one ring of 1,024 words, even words in
+       bank 0 and odd words in bank 1
    * - ``u_chan_power``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 416.64 x 191.34
@@ -262,7 +263,8 @@ from the ``TRACK_STEP`` register. For each symbol::
 ``round_away`` rounds to the nearest integer with ties away from zero. In
 hardware the two candidate sums v + 2\ :sup:`13` and v + 2\ :sup:`13` - 1 are
 both registered in the first loop cycle, and the second cycle takes the second
-when it is negative. The error bank holds e(n) at address n (I in bits 15:0).
+when it is negative. The error store holds e(n) at the burst's ring position
+plus n (I in bits 15:0).
 The tracker result for the record is g after the burst's last symbol and the
 error energy::
 
@@ -422,15 +424,36 @@ different bursts at once. Stage 1 is remodulator, tracker and impulse detector.
 Stage 2 is Welch. Stage 3 is fold, fit and record. Every stage takes bursts in
 arrival order. A burst holds one of four slots from the time it enters stage 1
 until its record is in the FIFO, so at most four bursts are inside the
-pipeline. Slot s uses burst bank and error bank s mod 2 and burst power page
-s, and carries the burst's header fields and stage 1 results to stage 3.
+pipeline. Slot s uses burst bank s mod 2 and burst power page s, and carries
+the burst's header fields, its ring position and its stage 1 results to
+stage 3.
 
-Stage 1 takes the next burst when its burst bank is full, its slot is free and
-its error bank has been read by stage 2. Because slot s last held burst b - 4,
-every fit of a burst numbered b - 4 or less has been written when burst b
-enters stage 1. The fit's floor is queued in the slot that made it, and is
-applied to the channel's floor in use when the slot is taken again, which
-gives the fixed lag of the impulse detector without a wait.
+Stage 1 takes the next burst when its burst bank is full and its slot is free.
+Because slot s last held burst b - 4, every fit of a burst numbered b - 4 or
+less has been written when burst b enters stage 1. The fit's floor is queued in
+the slot that made it, and is applied to the channel's floor in use when the
+slot is taken again, which gives the fixed lag of the impulse detector without
+a wait.
+
+The two error banks form one error store of 1,024 words, with ring position p
+at address p >> 1 of bank p mod 2. Each burst's errors take the next L
+positions after those of the burst before, so bursts of any length pack
+without gaps and a burst can straddle the end of the ring. Positions count
+modulo 2,048, so that a full ring is told from an empty one. Stage 2 frees a
+burst's words a segment at a time: once segment j has been read, no later
+segment reads the 32 (j + 1) words before it. Stage 1 holds a symbol back
+(two cycles at a time) while the ring position of its error is 1,024 or more
+ahead of the oldest word that stage 2 still needs. The decision is registered
+a cycle ahead, which is safe because stage 1 issues at most every other cycle
+and stage 2 only frees words.
+
+Each bank has a single port. Stage 2 reads consecutive positions, one a cycle,
+so its reads alternate between the banks, and stage 1 writes at most one error
+every two cycles. An error write that meets a stage 2 read of the same bank is
+held one cycle and written in the next, where the read has moved to the other
+bank. A burst of 512 symbols therefore no longer waits for the whole stage 2
+of the burst two ahead of it, and a short burst between two long ones costs
+only its own cycles.
 
 Stage 2 skips a burst under 64 symbols. Stage 3 skips the fold and fit of such
 a burst and only sends its record. The FFT takes stage 3's inverse frames
@@ -836,7 +859,7 @@ changed between the releases. Release 1.1 still builds from its own commit.
 Data flows west to east. The north row holds ``u_burst_bank0``,
 ``u_error_bank0`` and ``u_burst_power`` in R0 with their pins facing south.
 The south row, mirrored (MX) so that its pins face north, holds
-``u_burst_bank1``, ``u_error_bank1`` and ``u_chan_power``. Each ping-pong pair
+``u_burst_bank1``, ``u_error_bank1`` and ``u_chan_power``. Each pair of banks
 sits opposite itself across the band. ``u_chan_state`` stands at the east edge,
 turned so that its pins face west, below the north row. The burst stream pins
 are on the west edge of the band, the record stream pins on the east edge south
