@@ -10,6 +10,7 @@ module tb_spectrum_engine;
   logic         stage2_start = 1'b0;
   logic [1:0]   stage2_slot = 2'd0;
   logic [9:0]   stage2_length = 10'd0;
+  logic [9:0]   stage2_base = 10'd0;
   logic         stage2_busy;
   logic         stage2_done;
   logic         stage3_start = 1'b0;
@@ -77,6 +78,7 @@ module tb_spectrum_engine;
     .stage2_start             (stage2_start),
     .stage2_slot              (stage2_slot),
     .stage2_length            (stage2_length),
+    .stage2_base              (stage2_base),
     .stage2_busy              (stage2_busy),
     .stage2_done              (stage2_done),
     .stage3_start             (stage3_start),
@@ -94,6 +96,8 @@ module tb_spectrum_engine;
     .error_read_enable        (error_read_enable),
     .error_read_bank          (error_read_bank),
     .error_read_address       (error_read_address),
+    .error_data_bank          (),
+    .error_consumed           (),
     .error_read_data          (error_read_data),
     .burst_power_a_enable     (burst_power_a_enable),
     .burst_power_a_write      (burst_power_a_write),
@@ -234,6 +238,8 @@ module tb_spectrum_engine;
     return int'(info[b][9:0]);
   endfunction
 
+  logic [9:0] position;
+
   always @(posedge clk) begin
     if (rst_n && !stall) begin
       stage2_start <= 1'b0;
@@ -247,8 +253,10 @@ module tb_spectrum_engine;
           stage1_done_count <= stage1_done_count + 1;
         end
       end else if (stage1_next < bursts && stage1_next - 4 < stage3_done_count && stage1_next - 2 < stage2_done_count) begin
+        // Place each burst at ring position 512 b, with even words in bank 0
         for (int n = 0; n < burst_length(stage1_next); n++) begin
-          u_error_banks.memory[{stage1_next[0], 9'(n)}] = errors[stage1_next * 512 + n];
+          position = 10'({stage1_next[0], 9'(n)});
+          u_error_banks.memory[{position[0], position[9:1]}] = errors[stage1_next * 512 + n];
         end
         stage1_active <= 1'b1;
         stage1_remaining <= stage1_cycles > 0 ? stage1_cycles : 2 * burst_length(stage1_next) + 16;
@@ -271,6 +279,7 @@ module tb_spectrum_engine;
         stage2_start <= 1'b1;
         stage2_slot <= 2'(stage2_next);
         stage2_length <= 10'(burst_length(stage2_next));
+        stage2_base <= {stage2_next[0], 9'd0};
         stage2_active <= 1'b1;
         stage2_started <= unstalled_cycles;
         stage2_next <= stage2_next + 1;
