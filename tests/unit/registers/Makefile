@@ -1,8 +1,5 @@
 # Register block unit test
 
-# On the registers.sv of the parent of cb1b26a, whose core reset cleared the held events, 9 of the 12 cases lose
-# their event: one cycle before E at either phase, and two cycles before E between s_axil_aclk edges.
-
 SHELL := /bin/bash
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/registers

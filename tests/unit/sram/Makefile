@@ -15,7 +15,6 @@ BINARY := $(BUILD)/obj/Vsram_tb
 
 # Runs: seed, stalled share of cycles, busy share of pipeline cycles and share of two-port read-backs that meet a
 # write of their word on the other port
-# The sram_2p.sv of the parent of cb1b26a failed collide with port collisions in both directions.
 RUNS = stall30 stall0 stall70 busy100 collide
 PLUSARGS_stall30 = +seed=1 +stall=30 +busy=60
 PLUSARGS_stall0 = +seed=2 +stall=0 +busy=60
