@@ -418,9 +418,12 @@ Requests that meet
      - The burst completes, and no further header is accepted.
    * - Read-back of a store while the pipeline uses it
      - The pipeline has the macro first. The read-back waits for a cycle that
-       the pipeline does not use, stalled cycles included, and then returns
-       the word as it stands at that cycle. The order between a read-back and a
-       pipeline write of the same word is free.
+       the pipeline does not use, stalled cycles included, and in BURST_POWER
+       also for a cycle in which the other port does not write the same word.
+       It then returns the word as it stands at that cycle. The order between
+       a read-back and a pipeline write of the same word is free. With the
+       pipeline at full rate a read-back waits at most 962 clk cycles in
+       BURST_POWER, 130 in CHAN_POWER and 29 in CHAN_STATE.
    * - Read-back while the record stream is held back or the block is idle
      - Completes, because stalled cycles leave the macros to read-back.
    * - Write of 1 to an IRQ_STATUS bit, or a read of it, and a new event of

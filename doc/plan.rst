@@ -480,26 +480,67 @@ completes.
 Throughput
 ----------
 
+A burst of L symbols has n = (L - 64) / 32 + 1 Welch segments (rounded down)
+for L >= 64. The cycles that each stage spends on it, from its start to its
+finish, are bounded as follows, with the record stream ready.
+
 .. list-table::
    :header-rows: 1
 
-   * - Burst length
-     - Stage 1 cycles
-     - Stage 2 FFT cycles
+   * - Stage
+     - Cycles for a burst of L symbols
+     - L = 512
+     - L = 64
+   * - 1
+     - 2L + 30, and 2 more for each symbol held back for the error store
+     - 1,054
+     - 158
+   * - 2
+     - 1 for L < 64, otherwise at most 64n + 209
+     - 1,169
+     - 273
+   * - 3
+     - at most 14 for L < 64, otherwise at most 1,039 without a fit and
+       1,718 with one
+     - 1,718
+     - 1,718
+
+Stage 1 spends 19 cycles before its first read (the threshold takes 16 of
+them) and 13 after its last. Stage 2 waits up to 64 cycles for its first frame
+slot, takes 64 a segment, lets through at most one lag transform of stage 3,
+and ends 145 cycles after its last frame with the last power write. Stage 3
+takes 72 cycles for a fold without a fit, and 245 plus the Levinson recursion
+(427 to 458) with one. A fold that merges into a channel's spectrum adds 60,
+and the fold can wait up to 896 cycles while the next burst's Welch
+accumulation holds port A of the burst power buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts offered back to back
      - Sustained rate
-   * - 512
-     - 1,024 + overhead
-     - 960 + 64 when a fit is due
-     - one burst per 1,200 cycles
-   * - 64
-     - 128 + overhead
-     - 64
-     - set by stage 1 and stage 3
+     - Set by
+   * - 512 symbols
+     - one burst per 1,153 cycles (``FIGURE burst_cycles``)
+     - stage 2, 15 segments and one lag transform a burst
+   * - 512 and 64 symbols in turn
+     - one pair per 3L + 36 = 1,572 cycles
+     - stage 1 of the long burst and the load of the next long burst, whose
+       burst bank is free only when stage 1 finishes
+   * - 64 symbols
+     - one burst per 192 cycles while no fit is due
+     - stage 2, three frame slots a burst, and stage 3 while fits are due
 
 The target is one 512-symbol burst per 1,200 cycles, which is about 50 Msym/s
 against the 41 Msym/s offered by eight 5.12 Msym/s channels. The bench measures
 it as ``FIGURE burst_cycles``, the mean number of cycles between the last beats
 of successive records over the last 16 of 24 back-to-back 512-symbol bursts.
+At 41 Msym/s a 512-symbol burst is offered every 1,469 cycles and a pair of
+512 and 64 symbols every 1,652, so both mixes are sustained, and the runs
+``mixed``, ``short_between`` and ``alternating`` hold the input backlog to one
+burst. A 64-symbol burst from every channel in turn is offered every 184
+cycles, which the block does not sustain (192 cycles or more a burst), so the
+input backlog grows under that load.
 
 Timing budgets
 --------------
