@@ -41,17 +41,28 @@ First review
        41 Msym/s, and a common slot boundary gives only 33 Msym/s.
      - high
      - Each stage takes its next burst as soon as its input is complete and
-       its bank or page is free.
-     - ``mixed``: that mix at 41 Msym/s offered, with its own figure for the
-       input backlog.
+       its bank, page or slot is free. The two error banks form one ring of
+       1,024 words, so a long burst behind a short one waits only for the
+       words that it overwrites, not for the whole stage 2 of the burst two
+       ahead of it.
+     - ``mixed`` (that mix) and ``short_between`` (seven long bursts and
+       eight short ones of channel 7, each short one between two long ones)
+       at 41 Msym/s offered, each with its figure and limit for the input
+       backlog.
    * - DR-4
      - Eight channels of 64-symbol bursts arrive every 184 cycles, but a fit
        costs over 327 cycles.
      - medium
      - Bursts under 64 symbols skip Welch and the fit, and a channel is fitted
-       once 512 of its symbols have been folded since its last fit.
+       once 512 of its symbols have been folded since its last fit. This does
+       not sustain the case: stage 2 takes 192 cycles for a 64-symbol burst
+       back to back, and more while fits are due (plan, section Throughput),
+       so 64-symbol bursts from every channel at 41 Msym/s are not kept up
+       with. The requirements' rate is stated for 512-symbol bursts, which are
+       sustained.
      - ``lengths``: bursts of 1, 63, 64 and 512 symbols, one channel twice in
-       a row, and the fit rule.
+       a row, and the fit rule. No run offers 64-symbol bursts alone at
+       41 Msym/s.
    * - DR-5
      - With ``s_axil_aclk`` divided during shift, a mixed chain shifts the
        slower part only half as far.
@@ -128,8 +139,10 @@ Second reading
      - The wait is removed. A fit's floor takes effect from the fourth burst
        after the fitting burst, which the four slots guarantee has been
        written, and the model applies the same lag.
-     - Model self-test of the floor lag, ``lengths`` (fits and lag), and the
-       alternating pattern in ``mixed``.
+     - Model self-test of the floor lag, ``lengths`` (fits and lag), and
+       ``alternating`` (every channel's 64-symbol burst right behind its
+       512-symbol one, at 41 Msym/s offered, with its figure and limit for
+       the input backlog).
    * - SR-2
      - One capture register per SRAM cannot hold both words in flight when a
        stall begins during back-to-back reads.
