@@ -385,3 +385,64 @@ for release 2.0, by a reader who had only the requirements and the plan.
      - low
      - All four were written again for release 2.0.
      - ``doc/plan.rst``.
+
+Review of the error store
+-------------------------
+
+These cases came from a reading of the plan's pipeline section, written when
+the two error banks became one ring of 1,024 words, by a reader who had the
+requirements, the plan and the RTL. The reader ran the bench with a checker of
+every error word's ring position and with cases of its own, which are not kept
+in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EQ-1
+     - Groups of one 512-symbol burst and two 64-symbol bursts of other
+       channels, paced at 41 Msym/s (one group every 1,836 cycles), fall
+       behind: in the review's simulation a group took 2,048 cycles. A long
+       burst holds its slot for about 2,900 cycles from entering stage 1 to
+       its record, so the burst four behind it waits, and the long burst can
+       load only once the short burst ahead of it has left its burst bank.
+       The RTL before the error store changed fails the same way.
+     - high
+     - None in this design. More slots than burst power pages would change
+       the fixed floor lag of the impulse detector and so the records, and a
+       loader that writes behind stage 1's reads is a new unit. The case is
+       an open item in the README.
+     - No run. ``short_between`` and ``alternating`` cover one short burst
+       between long ones.
+   * - EQ-2
+     - 64-symbol bursts from every channel at 41 Msym/s (one every 184
+       cycles) back up, because stage 2 takes 192 cycles a burst back to
+       back and stage 3 more while fits are due. The review also saw 96- and
+       128-symbol bursts fall behind. The plan's Throughput table gave stage
+       2 as 64 cycles for such a burst.
+     - medium
+     - The Throughput section gives each stage's bound and the 64-symbol
+       rate, and states that this load is not sustained. The requirements'
+       rate is stated for 512-symbol bursts.
+     - Plan, section Throughput. No run offers short bursts alone at
+       41 Msym/s.
+   * - EQ-3
+     - Ring position p counts modulo 2,048, so "address p >> 1" reaches
+       1,023 in a 512-word bank.
+     - low
+     - The plan gives address (p mod 1,024) >> 1, as the RTL does.
+     - ``doc/plan.rst``.
+   * - EQ-4
+     - No bench run raises the stall while an error write is held or while
+       stage 2 reads the error store, so the write delay is never seen
+       stalled.
+     - low
+     - The design is unchanged. The review forced a random stall in 30% of
+       cycles over stage 1 and stage 2, and the records stayed exact.
+     - Unit test ``ports`` (every bench run with a monitor of the error
+       banks and the two-port buffer).

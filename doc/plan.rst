@@ -436,7 +436,7 @@ slot is taken again, which gives the fixed lag of the impulse detector without
 a wait.
 
 The two error banks form one error store of 1,024 words, with ring position p
-at address p >> 1 of bank p mod 2. Each burst's errors take the next L
+at address (p mod 1,024) >> 1 of bank p mod 2. Each burst's errors take the next L
 positions after those of the burst before, so bursts of any length pack
 without gaps and a burst can straddle the end of the ring. Positions count
 modulo 2,048, so that a full ring is told from an empty one. Stage 2 frees a
@@ -451,8 +451,8 @@ Each bank has a single port. Stage 2 reads consecutive positions, one a cycle,
 so its reads alternate between the banks, and stage 1 writes at most one error
 every two cycles. An error write that meets a stage 2 read of the same bank is
 held one cycle and written in the next, where the read has moved to the other
-bank. A burst of 512 symbols therefore no longer waits for the whole stage 2
-of the burst two ahead of it, and a short burst between two long ones costs
+bank. A burst of 512 symbols therefore never waits for the whole stage 2 of
+the burst two ahead of it, and one short burst between two long ones costs
 only its own cycles.
 
 Stage 2 skips a burst under 64 symbols. Stage 3 skips the fold and fit of such
@@ -540,7 +540,8 @@ At 41 Msym/s a 512-symbol burst is offered every 1,469 cycles and a pair of
 ``mixed``, ``short_between`` and ``alternating`` hold the input backlog to one
 burst. A 64-symbol burst from every channel in turn is offered every 184
 cycles, which the block does not sustain (192 cycles or more a burst), so the
-input backlog grows under that load.
+input backlog grows under that load. Nor is a long burst followed by two short
+ones sustained (see the design review, EQ-1).
 
 Timing budgets
 --------------
