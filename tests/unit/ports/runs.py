@@ -35,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", type=pathlib.Path, required=True)
     parser.add_argument("--config", default="signoff/bokaro_ina.toml")
+    parser.add_argument("--list", type=pathlib.Path, help="runs to make instead, one line of plusargs each")
     args = parser.parse_args()
 
     # Read the design's bench
@@ -49,6 +50,13 @@ def main():
         if entry.get("top") != bench["top"] or entry.get("files") != bench["files"]:
             fail(f"extra bench {entry.get('top')} {entry.get('files')} is not the design's bench")
         runs += entry.get("plusargs", [])
+
+    # Take a list of runs in place of them
+    if args.list:
+        if not args.list.is_file():
+            fail(f"no run list {args.list}")
+        lines = (line.split("#")[0].strip() for line in args.list.read_text().splitlines())
+        runs = [line for line in lines if line]
 
     if not runs:
         fail("no bench runs")
