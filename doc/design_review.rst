@@ -442,7 +442,8 @@ in the repository.
        stage 2 reads the error store, so the write delay is never seen
        stalled.
      - low
-     - The design is unchanged. The review forced a random stall in 30% of
-       cycles over stage 1 and stage 2, and the records stayed exact.
-     - Unit test ``ports`` (every bench run with a monitor of the error
-       banks and the two-port buffer).
+     - The design is unchanged. A unit test forces the stall in 30% of
+       cycles, and the records stay exact.
+     - Unit test ``forced_stall``: seven bench runs with the stall forced at
+       random, each failing unless a stall meets a held write, and the
+       monitors of unit test ``ports``.
