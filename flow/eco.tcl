@@ -294,11 +294,19 @@ if {$changed_cells == 0 && [dict size $touched] == 0} {
   exit
 }
 
-# Remove the wires of the touched nets
+# Remove the wires of the touched nets, and have the global router route each of them again
+# A cell that the repair resized in place gave no net of its own to the incremental router, which kept the old
+# guides, and the detailed route stopped with DRT-0218 where the new master's pin lay outside them. Connecting one
+# pin of each touched net again marks the net for the router.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 global_route -end_incremental -congestion_report_file $report_folder/${output}_congestion.rpt
