@@ -13,7 +13,7 @@ include $(PLATFORM_DIR)/config.mk
 # Run-time settings
 # Threads are pinned so that placement repeats from run to run. Yosys's abc hangs where TERM is unset and TMPDIR
 # is long.
-export NUM_CORES = 8
+export NUM_CORES = 12
 export TMPDIR = /tmp
 export TERM ?= xterm
 export FLOW_BUILD ?= build/flow

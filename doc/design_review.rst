@@ -224,7 +224,7 @@ clean-checkout run to the GDS.
        on the extracted wires at sign-off's 1.12 times RC, estimates the nets
        it changes from their placement, keeps nets that are over the fanout
        limit only by antenna diodes out of its repair, and routes only the
-       touched nets. Its antenna rounds compute pin access again. It stands
+       touched nets, with pin access computed over the block. It stands
        in the chain from the detailed route to the final database.
      - The second closure run (``runs/closure_run_2.rst``): the ECO at commit
        23ae5eb took setup from -0.30 ns to 0.00 ns at 1.12 times RC, routed

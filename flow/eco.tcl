@@ -10,33 +10,6 @@ open_stage $input
 set block [ord::get_db_block]
 set started [clock seconds]
 
-# Record the pin access patterns by master and orientation
-# The routed wires end on the access points that the detailed route chose, and they are kept in the database. The
-# detailed router reuses them instead of running pin access again over the whole block, and each new or resized
-# cell takes the pattern of a placed cell of its master and orientation. The SRAMs keep their own.
-set access_patterns [dict create]
-foreach inst [$block getInsts] {
-  dict set access_patterns [list [[$inst getMaster] getName] [$inst getOrient]] [$inst getPinAccessIdx]
-}
-proc reuse_pin_access {} {
-  set missing {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {[$inst getPinAccessIdx] >= 0 && [dict exists $::cells_before $name] \
-          && [lindex [dict get $::cells_before $name] 0] eq $master} {
-      continue
-    }
-    set key [list $master [$inst getOrient]]
-    if {[dict exists $::access_patterns $key]} {
-      $inst setPinAccessIdx [dict get $::access_patterns $key]
-    } else {
-      lappend missing $key
-    }
-  }
-  return [lsort -unique $missing]
-}
-
 # Remove the fill
 # The repair refuses to start once cells are removed after the parasitics are read, so the fill comes out first.
 # It goes back before the detailed route.
@@ -294,19 +267,11 @@ if {$changed_cells == 0 && [dict size $touched] == 0} {
   exit
 }
 
-# Remove the wires of the touched nets, and have the global router route each of them again
-# A cell that the repair resized in place gave no net of its own to the incremental router, which kept the old
-# guides, and the detailed route stopped with DRT-0218 where the new master's pin lay outside them. Connecting one
-# pin of each touched net again marks the net for the router.
+# Remove the wires of the touched nets
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
   }
 }
 global_route -end_incremental -congestion_report_file $report_folder/${output}_congestion.rpt
@@ -316,16 +281,11 @@ global_route -end_incremental -congestion_report_file $report_folder/${output}_c
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-set route_options [list -no_pin_access -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1]
+set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1]
 
-# Compute pin access again where a new master and orientation has no stored pattern
-# A repair can size a cell up to a master that no placed cell of its orientation uses (sg13g2_a21o_2 flipped, in
-# the first run with the fill), and the router cannot route to it without access points.
-set missing [reuse_pin_access]
-if {[llength $missing]} {
-  puts "ECO: no stored pin access for [join $missing {, }], so the route computes pin access over the block"
-  set route_options [lrange $route_options 1 end]
-}
+# Compute pin access over the block
+# A pattern stored for one cell fits only that cell's track offset. Given to a resized cell elsewhere, it can put an
+# access point outside the net's guides (DRT-0218), so the route computes pin access as the detailed-route stage does.
 detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$route_options
 
 # Repair antennas on the new wires
