@@ -367,6 +367,7 @@ own-checks:
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory stall-slack || status=1; \
 	$(MAKE) --no-print-directory fill-timing || status=1; \
+	$(MAKE) --no-print-directory density || status=1; \
 	exit $$status
 
 signoff-run:

@@ -61,6 +61,19 @@ fill-timing:
 	done; \
 	exit $$status
 
+# Run the kit's density deck on the filled layout
+# Every density rule but TM2.c fails the check on a marker. TM2.c, the global TopMetal2 minimum, counts the chip's
+# straps and fill over the block, so it is reported and left to the chip.
+DENSITY_GDS ?= $(FLOW_BUILD)/final_filled.gds
+DENSITY_REPORT ?= $(FLOW_BUILD)/reports/density.txt
+
+.PHONY: density
+density:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(TIME) $(PYTHON_EXE) scripts/density.py $(DENSITY_GDS) --threads $(NUM_CORES) --work $(FLOW_BUILD)/density \
+	  --report $(DENSITY_REPORT) 2>&1 | tee $(LOGS)/density.log
+
 # Run the testbench, mutants and coverage through sign-off
 SIGNOFF_CORES ?= $(NUM_CORES)
 
