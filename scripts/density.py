@@ -232,6 +232,7 @@ def main():
 
     # Measure the windows on the deck's chip box
     say(f"Measuring the 800 um windows over the chip box {box} um")
+    started = time.time()
     block = Block(options.gds, options.top, options.threads)
     die = db.DBox.from_s(box).to_itype(block.dbu)
     if die != block.die:
@@ -239,6 +240,7 @@ def main():
     block.die = die
     measured, _ = densities(block)
     count = len(windows(block))
+    print(f"Measured in {time.time() - started:.0f} s", flush=True)
     apart = [f"{name} {percent(measured[name][0])}% against {table[name]:.2f}%" for name in DENSITY
              if abs(100 * measured[name][0] - table[name]) > TOLERANCE]
     if apart:
