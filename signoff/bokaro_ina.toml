@@ -12,10 +12,13 @@ patience = 3
 # leaves them out too.
 [decks]
 extra_rules = false
-# The kit's density rules judge a whole chip: its global minima, TopMetal2's (TM2.c) among them, count the chip's
-# straps and fill over the block, and the specification gives TopMetal2 to the chip. So the block's sign-off leaves
-# them out, and the chip's density run must include the block. The fill stays in the GDS that DRC and LVS read, and
-# the density of each layer of the release layout is recorded in runs/ from one run of these rules.
+# The kit's density deck stays out of sign-off for one rule that a block cannot pass: TM2.c, the global TopMetal2
+# minimum, counts the chip's straps and fill over the block, and the specification gives TopMetal2 to the chip. It is
+# the one density rule left to the chip. Every other rule of the deck, the 800 um windows, each layer's global
+# minimum and maximum and the slit rules, is decided by the block's own shapes and fill, which the chip cannot change
+# inside the macro. The project's own make density runs the whole deck on the filled GDS and fails on a marker of
+# any of them. The deck's result on the release layout is recorded in runs/, and the fill stays in the GDS that DRC
+# and LVS read.
 density = false
 
 # SRAM macros from the kit
