@@ -1,20 +1,19 @@
 Bokaro-INA integration notes
 ============================
 
-Bokaro-INA comes to the chip top as a hard macro of 2,273.28 x 1,523.34 um
-(3.463 mm\ :sup:`2`) in IHP SG13G2. Its signals use Metal1 to Metal5, its
+Bokaro-INA comes to the chip top as a hard macro of 2,228.16 x 1,493.10 um
+(3.327 mm\ :sup:`2`) in IHP SG13G2. Its signals use Metal1 to Metal5, its
 supplies are TopMetal1 straps, and TopMetal2 is yours. The burst stream enters
 on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-Every figure below comes from release 1.1, the clean-checkout run of commit
-364beb5 (``runs/release_1_1.rst``), with the metal fill in the GDS, and that
-run wrote the views that this page describes. Its sign-off verdict was PASS,
-and so was the release run on the same files. The block's sign-off does not
-run the kit's density rules, which are yours (see Metal fill). Release 1.0
-(commit dd20967) was signed off without fill, with 0.011 ns of setup slack at
-slow.
+This page describes release 2.0, the layout of the clean-checkout run of
+commit 109161c (``runs/rtl_mends.rst``) with the metal fill in the GDS, and
+the views of that run's hand-off. The outline and the scan chains below are
+that run's. The pin map and the tables that name release 1.1 (commit 364beb5)
+still give that release's figures. The block's sign-off does not run the
+kit's density rules, which are yours (see Metal fill).
 
 Views
 -----
@@ -69,8 +68,9 @@ Pins
 The signal pins are 0.2 um wide and 0.72 um deep. They sit on Metal3 at a
 2.52 um pitch on the west and east edges, and on Metal2 at a 2.4 um pitch on
 the south edge. The table gives each port's span along its edge, from the
-south-west corner. Buses are interleaved with their neighbours, so take the
-exact place of each bit from ``lef/pins.tsv``.
+south-west corner, in release 1.1 (commit 364beb5). Buses are interleaved
+with their neighbours, so take the exact place of each bit from
+``lef/pins.tsv``.
 
 .. include:: pin_map.rst
 
@@ -128,9 +128,6 @@ measured from each port.
      - 0.844
      - 1.111
 
-The port registers of ``clk`` lie within 0.239 ns of that mean at the slow
-corner, and those of ``s_axil_aclk`` within 0.014 ns.
-
 Port budgets
 ------------
 
@@ -164,12 +161,10 @@ registers see it.
 The project's own constraints state the budgets against the register nearest
 the mean arrival. In the shipped SDC files each budget is a plain number from
 the clock port instead, the budget plus that register's late arrival for
-setup and its early arrival for hold, so each mode has one file a corner. At
-the slow corner the ``clk`` register arrives at 1.9683 ns late and 1.7808 ns
-early, so the burst inputs get a maximum input delay of 5.3683 ns and a
-minimum of 1.7808 ns. ``make handoff`` times the shipped netlist with the shipped SDC
-and fails unless its worst setup and hold slacks match sign-off's to 1 ps at
-every mode and corner.
+setup and its early arrival for hold, so each mode has one file a corner.
+``make handoff`` times the shipped netlist with the shipped SDC and fails
+unless its worst setup and hold slacks match sign-off's to 1 ps at every mode
+and corner.
 
 Resets
 ------
@@ -206,13 +201,11 @@ Scan
 Every flop is a scan flop on one of eight chains. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 7 alone crosses from ``s_axil_aclk``
 to ``clk``, through the lockup latch ``scan_lockup_7`` (``sg13g2_dllrq_1``).
-In the current layout each chain has XXX or XXX flops, and chain 7 starts
-with the XXX flops of ``s_axil_aclk`` and has its lockup latch after flop XXX.
+Each chain has 1,235 or 1,236 flops, and chain 7 starts with the 81 flops of
+``s_axil_aclk`` and has its lockup latch after flop 81.
 The latch is open while ``s_axil_aclk`` is low and adds no shift cycle, so a
-full load takes as many shift cycles as the longest chain has flops. The last
-flop of each chain has a reset, so no scan output is unknown after reset. A
-gate-level shift of every chain on the final netlist passed in the run of
-release 1.1.
+full load takes 1,236 shift cycles. The last flop of each chain has a reset,
+so no scan output is unknown after reset.
 
 For the test, drive ``test_mode`` high and keep it high, bypass the clock
 divider, and hold both resets inactive. Shift with ``scan_en`` high at 25 MHz.
@@ -232,11 +225,9 @@ functional paths and the read-back registers of the interface.
 Power
 -----
 
-The supply pins are 30 VDD and 30 VSS straps on TopMetal1, 2.2 um wide, over
-the height of the core (y = 11.1 to 1,512.2 um). Twelve VSS straps start
-0.4 um lower and eight VDD straps end 0.4 um higher, as ``lef/bokaro_ina.lef``
-shows. A VDD and VSS pair repeats every 75.6 um from x = 47.03 um (VDD
-centre), with each VSS strap 7.2 um east of its VDD strap.
+The supply pins are VDD and VSS straps on TopMetal1, 2.2 um wide, over the
+height of the core, as ``lef/bokaro_ina.lef`` shows. A VDD and VSS pair
+repeats every 75.6 um, with each VSS strap 7.2 um east of its VDD strap.
 Run your TopMetal2 straps east to west over the block, each rail at 100 um
 pitch or finer (``POWER_SOURCE_PITCH`` in the flow settings), with VSS lines
 at whole pitches above the core's lower edge (y = 111.34, 211.34 um and on)
@@ -244,9 +235,9 @@ and VDD lines halfway between (y = 61.34, 161.34 um and on). Drop vias where
 a line crosses a strap of its own net.
 
 The block's static drop was measured with ideal supplies at those crossings
-(450 feed points a rail, generated by ``scripts/power_sources.tcl`` into
-``signoff/power_sources.toml``). Budget it apart from the drop in your own
-grid up to the crossings, and add the two.
+(one feed point at each crossing, generated by ``scripts/power_sources.tcl``
+into ``signoff/power_sources.toml``). Budget it apart from the drop in your
+own grid up to the crossings, and add the two.
 
 .. list-table:: Power and drop, release 1.1 (commit 364beb5)
    :header-rows: 1
@@ -315,14 +306,6 @@ extent.
      - 0.022
      - hold as in ``func``
 
-Every slack, slew and capacitance check passed in both modes at every corner,
-and so did recovery, removal, pulse width and fanout. Every port met its
-budget. In ``func`` at the slow corner the tightest input is ``m_rec_tready``
-with 0.469 ns to spare, and the tightest output ``s_burst_tready`` with
-1.555 ns. At the slow corner the slew closest to its limit is 0.484 ns against
-0.595 ns, and the load closest to its limit is 60.3 fF against 64 fF, both on
-pins of the ``u_chan_state`` SRAM.
-
 Metal fill
 ----------
 
@@ -348,15 +331,18 @@ cells, and GatPoly meets its rule without it. The abstract already covers
 Metal1 to TopMetal1 over the whole block, so the fill changes nothing in it.
 
 The block puts nothing on TopMetal2, which is yours. The block's sign-off does
-not run the kit's density rules: they judge a whole chip, and their global
-minima, TM2.c (TopMetal2 at 25% at least) among them, count your straps and
-fill over the block. Your own density run must include the block. On the
-filled GDS of release 1.1 sign-off's DRC with the density rules on, run once
-from a copy of the configuration, passed every rule but TM2.c. Its command
-line and the kit's density report are in ``runs/release_1_1.rst``. The fill is
-timing-aware: it keeps 1 um on Metal2 and 2 um on Metal3 to Metal5 from the
-wires of the paths within 0.3 ns of their setup limit (``doc/plan.rst``), so
-the near-critical wires of a layer may have fill-free channels beside them.
+not run the kit's density rules. They judge a whole chip, and their global
+minima count your straps and fill over the block, so TM2.c (TopMetal2 at 25%
+at least) is the chip's to meet, and your own density run must include the
+block. A separate check, ``make density``, runs the kit's density deck on the
+filled GDS of the block and fails on a violation of any rule but TM2.c. The
+density of each layer of this layout as the deck measures it, and the result
+of that check, are in ``runs/rtl_mends.rst``.
+
+The fill is timing-aware. It keeps 1 um on Metal2 and 2 um on Metal3 to
+Metal5 from the wires of the paths within 0.3 ns of their setup limit
+(``doc/plan.rst``), so the near-critical wires of a layer may have fill-free
+channels beside them.
 
 .. list-table:: Density of the GDS of release 1.1 (commit 364beb5) before and after the fill, from the fill step's own measure
    :header-rows: 1
@@ -420,9 +406,7 @@ two places instead. The ECO repairs setup on an extraction of the routed
 layout with its fill tied to ground, and ``make fill-timing`` times the final
 layout with its own fill tied to ground, at sign-off's capacitance scaling. A
 grounded piece of fill couples at least as much as a floating one, so these
-figures bound what the floating fill costs. On the layout of 36bcda4 the fill
-added 89 pF (13%) to the 681 pF of net capacitance; that was not measured
-again on release 1.1.
+figures bound what the floating fill costs.
 
 .. list-table:: Worst slack in ``func`` with the fill tied to ground, release 1.1 (commit 364beb5)
    :header-rows: 1
@@ -437,9 +421,4 @@ again on release 1.1.
      - 0.022 ns
      - 0.057 ns
 
-So the block's setup slack covers its own fill, by 42 ps at the bound, on
-the stall's path into a copy of the FFT's clock gate
-(``u_stall_control.stall`` to ``u_fft.u_data_clock_gate.u_cell_copy_47``), and
-by 73 ps in the tracker loop. The fill keeps more room from the wires of the paths within
-0.3 ns of their limit, which raised that margin from the 6 ps of the plain
-fill on the layout of 36bcda4. Your TopMetal2 over the block is in none of these figures.
+Your TopMetal2 over the block is in none of these figures.
