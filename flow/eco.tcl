@@ -152,17 +152,14 @@ proc register_slacks {inst} {
   return [list $capture [pin_slack $name/Q slack_max] $hold [pin_slack $name/CLK arrival_max_rise]]
 }
 proc add_clock_buffer {inst cell} {
-  # Take the first free name, since a second round finds the first one's buffers
-  set block [ord::get_db_block]
-  set index 0
-  while {[$block findInst clock_delay_$index] ne "NULL" || [$block findNet clock_delay_$index] ne "NULL"} {
-    incr index
-  }
-  set name clock_delay_$index
+  # Give the buffer and its net different prefixes
+  # insert_buffer appends its own count to each name, and with one prefix for both an instance and a net came out
+  # with the same name (clock_delay_037312), which no Verilog reader takes.
   set net [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/CLK] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_delay_buffer_ \
+    -net_name clock_delay_net_
   return [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
 }
 proc delay_capture_clocks {margin hold_margin skew_limit} {
