@@ -8,12 +8,12 @@ on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-This page describes release 2.0, the layout of the clean-checkout run of
-commit 109161c (``runs/rtl_mends.rst``) with the metal fill in the GDS, and
-the views of that run's hand-off. The outline and the scan chains below are
-that run's. The pin map and the tables that name release 1.1 (commit 364beb5)
-still give that release's figures. The block's sign-off does not run the
-kit's density rules, which are yours (see Metal fill).
+Release 2.0 is not yet signed off. The outline and the scan chains below are
+those of the clean-checkout run of commit 109161c (``runs/rtl_mends.rst``),
+the latest layout, which did not pass every own check and wrote no hand-off.
+The pin map and the tables that name release 1.1 (commit 364beb5) give that
+release's figures, and that release's views are the signed-off ones. The
+block's sign-off leaves the kit's density rule TM2.c to you (see Metal fill).
 
 Views
 -----

@@ -75,6 +75,11 @@ clean ea6bce1, 2.0 outline    first ECO       0.20      0.00      0.05       n/a
 clean ea6bce1, 2.0 outline    second ECO      0.29      0.00      0.05       n/a       0    n/a              release_2_0.rst
 clean ea6bce1, 2.0 outline    final, GDS      0.33      0.00      0.05       0         0    1,509,853        release_2_0.rst
 ea6bce1, final fill on VSS    final, GDS      0.205     0.00      0.057      n/a       n/a  n/a              release_2_0.rst
+clean 33306c0, mended RTL     clock tree      0.02      0.00      0.10       n/a       n/a  n/a              rtl_mends.rst
+clean 33306c0, mended RTL     global route    -0.09     -1.02     0.10       0         n/a  n/a              rtl_mends.rst
+clean 109161c, mended RTL     global route    -0.09     -1.02     0.10       0         n/a  n/a              rtl_mends.rst
+clean 109161c, mended RTL     first ECO       0.23      0.00      0.05       n/a       0    n/a              rtl_mends.rst
+clean 109161c, mended RTL     second ECO      0.28      0.00      0.05       n/a       0    n/a              rtl_mends.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -107,3 +112,7 @@ The rows of release_2_0.rst before the clean-checkout run were built on 4 thread
 of the rewrites and the frozen RTL and two passes of the frozen RTL through the global route at its outline. The clean
 run of ea6bce1 is on 8 threads, and its ECO rows are each round's own extraction without fill after its route; its
 cell area is sign-off's, from the sign-off configuration of 84b0edb.
+
+The runs of the mended RTL are in rtl_mends.rst. The clean run of 33306c0 stopped in its first ECO round (DRT-0218),
+and the clean run of 109161c, on 12 threads, reached the filled GDS, where three own checks failed; its ECO rows are
+each round's own extraction without fill after its route.

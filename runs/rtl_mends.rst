@@ -1,0 +1,185 @@
+Three RTL mends and their layout
+================================
+
+Three faults were mended in the RTL after the freeze of release 2.0, and the
+mended RTL was laid out at the outline of release 2.0. This record holds the
+cause and fix of each, the tests that show them, and the clean-checkout runs
+of the mended RTL, which have not yet given a signed-off layout.
+
+Offered rate with a short burst between long ones
+-------------------------------------------------
+
+Stage 1 took burst b only once stage 2 had finished burst b - 2, which used
+the same error bank. With a 64-symbol burst between two 512-symbol ones, each
+long burst waited in its burst bank for the whole stage 2 of the long burst
+before it, so a long and a short burst took about 2,100 cycles against 1,652
+offered at 41 Msym/s.
+
+The two error banks are now one ring of 1,024 words, even words in bank 0 and
+odd words in bank 1 (``doc/plan.rst``, section Pipeline and the stall). Each
+burst's errors follow those of the burst before, stage 2 frees them a segment
+at a time, and stage 1 holds a symbol back only while its error would
+overwrite a word that stage 2 has still to read. Stage 2 reads consecutive
+words, so its reads alternate between the banks, and an error write that
+meets a read of its bank goes in the next cycle.
+
+The runs ``short_between`` (seven long bursts and eight short ones of
+channel 7 in each 11,750 cycles) and ``alternating`` (every channel's short
+burst right behind its long one) offer 41 Msym/s and fail when more than one
+burst's words (517) are carried over to a new burst:
+
+.. list-table:: Bench runs with 64-symbol bursts among 512-symbol ones, 41 Msym/s offered
+   :header-rows: 1
+
+   * - Run
+     - RTL before the mend (cb1b26a)
+     - Mended RTL
+   * - ``short_between``, words carried over (limit 517)
+     - 3,327, fails
+     - 0
+   * - ``alternating``, words carried over (limit 517)
+     - 2,861, fails
+     - 0
+   * - ``mixed``, words carried over (limit 517)
+     - 0
+     - 0
+   * - ``workload``, ``FIGURE burst_cycles``
+     - 1,153
+     - 1,153
+
+The figures are from Verilator builds of the bench at each commit. Sign-off's
+bench, coverage and mutant checks (``make bench``, 4 threads) passed on the
+mended RTL at commit 4aeb01d: 16 of 16 bench items, coverage 100% of lines
+and 99.7% of branches, and both mutant bars.
+
+Hold-back of stage 1 for the ring happens only where stage 2 falls behind
+stage 1, in ``workload``: at most 49 issue slots in a burst, and
+``FIGURE burst_cycles`` stays 1,153. The records of every run are unchanged.
+
+IRQ events before a core reset
+------------------------------
+
+``event_pending`` holds each core event until the AXI4-Lite side samples it,
+but the core reset cleared it, so an event in the one or two clk cycles before
+the reset took effect was lost. The AXI4-Lite reset alone now clears it. The
+unit test ``tests/unit/registers`` places each of the three events one and two
+cycles before the effect edge, with that edge on and between ``s_axil_aclk``
+edges: 12 of 12 kept, against 3 of 12 on the RTL before the mend.
+
+Read-back against a write in the burst power buffer
+---------------------------------------------------
+
+The two-port macro has no conflict handling, and a read-back was granted on
+one port with no look at a write of the same word on the other. The grant is
+now held off in that cycle, in both directions. The kit's model returns the
+old word, so no data check sees the fault. A monitor on the macro's pins in
+``tests/unit/sram`` fails on a read of the word that the other port writes:
+run ``collide`` (half the read-backs start as a pipeline write of their word)
+saw 880 such reads on the RTL before the mend and none after, with 408
+meetings on port A and 428 on port B held off.
+
+No top-level run reaches that collision on the old RTL, since only
+``readback`` reads back under traffic. The sign-off bench may not bind a
+monitor into the design, so the unit test ``ports`` builds the unchanged
+testbench with monitors of the two-port macro and the error banks and runs
+every bench run, and ``forced_stall`` forces the stall in 30% of cycles so
+that it lands on held error writes, which no bench run reaches.
+
+The ECO's pin access
+--------------------
+
+The first clean-checkout run of the mended RTL, commit 33306c0 on 8 threads,
+stopped in the first ECO round, at the start of its detailed route:
+
+.. code-block:: text
+
+   [WARNING DRT-0215] Pin _206165_/Y not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net _121821_
+
+The ECO gave each new or resized cell the stored pin access pattern of a
+placed cell of its master and orientation, to spare the router its pin access
+over the block. A pattern fits only the track offset of the cell that it came
+from, and on the resized ``_206165_`` it put the output's access point outside
+its net's guides. Commit 553a775, which marked every touched net for the
+incremental global router, stopped in the same place on a copy of that run's
+database. Commit 109161c drops the stored patterns, and the route computes pin
+access over the block as the detailed-route stage does. On the same copy the
+first round then routed its 443 nets, with setup at +0.23 ns at slow after the
+route (1,055 s for the round). The flow threads were raised from 8 to 12 for
+the clean-checkout run that followed, to shorten the detailed routes and the
+fill.
+
+Clean-checkout run of 109161c
+-----------------------------
+
+A fresh clone of commit 109161c with ``build/`` linked to an empty folder and
+an empty HOME ran ``make signoff`` on 12 threads from 15:30. Every flow stage
+ran: the global route ended at 15:57 (setup -0.09 ns, TNS -1.02 ns, hold
++0.10 ns, no overflow), the detailed route at 16:46 (2,917 s with its antenna
+rounds), and the filled GDS was written at 18:31. The ECO rounds read:
+
+.. code-block:: text
+
+   first ECO round, before repair    worst slack max -0.47  (slow, 1.12 x RC, routed fill on ground)
+   first ECO round, after its route  worst slack max 0.23   min 0.05   tns max 0.00   (1,071 s)
+   second ECO round, after its route worst slack max 0.28   min 0.05   tns max 0.00   (721 s)
+
+With the plain first fill of the final layout on ground, setup at slow read
+-0.006 ns, and the timing-aware fill kept 4,563 wire rectangles clear.
+``make check-floorplan`` passed 61 of 61, ``make stall-slack`` passed at
+both corners, and ``make fill-timing`` read +0.076 ns of setup at slow and
++0.051 ns of hold at fast with the final fill on ground. Three own checks
+failed:
+
+.. code-block:: text
+
+   FOUR-STATE FAIL: iverilog could not compile the design, see build/four_state/compile.log
+   SCAN-SHIFT FAIL: iverilog could not compile the netlist, see build/scan_shift/compile.log
+   build/flow/final.v:311757: error: 'clock_delay_037312' has already been declared in this scope.
+   CLOCK-TREE FAIL: at slow, clk skew 0.547 ns exceeds 0.500 ns, s_axil_aclk insertion delay 3.041 ns exceeds 3.000 ns
+
+The ECO's clock delay buffers were inserted with one name for the buffer and
+its net, and ``insert_buffer`` takes each name as a prefix and appends its own
+count. The buffer ``clock_delay_037312`` and the net that another buffer
+drives came out with the same name, which the Verilog writer keeps and no
+Verilog reader takes (sign-off's extraction also warned that the pin
+``clock_delay_037312:10`` was not found). The ECO now gives the buffer and the
+net different prefixes. That change has not run.
+
+The clock tree report read ``clk`` from 1.859 ns (tracker registers) to
+2.406 ns (the record FIFO's registers) at slow, a skew of 0.547 ns, where the
+layout of ea6bce1 read 0.476 ns. The tracker loop's 243 registers spread over
+0.298 ns, and its 20 worst setup paths had +0.519 ns or more. The cause of the
+wider skew has not been looked into.
+
+Sign-off ran beside the own checks and had not ended when this record was
+written, so its verdict is not known. Its gate-level simulation reads the same
+netlist, which Verilog readers refuse.
+
+Density of the filled GDS
+-------------------------
+
+``make density`` (the target of commit 82b829a, run from a later checkout
+with ``DENSITY_GDS`` on that run's ``final_filled.gds``, 3 threads, 890 s)
+passed: no marker on the 36 rules that the block decides, and TM2.c, the
+global TopMetal2 minimum, left to the chip.
+
+.. code-block:: text
+
+   Layer        Block   Windows             Kit's limits
+   Activ       37.47%   34.79 to 38.65%     block 35.00 to 55.00%, windows 25.00 to 65.00%
+   GatPoly     17.36%   17.05 to 18.45%     block 15.00% or more
+   Metal1      45.08%   43.77 to 45.65%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+   Metal2      36.65%   32.11 to 38.14%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+   Metal3      38.93%   34.49 to 40.74%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+   Metal4      42.54%   35.04 to 44.44%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+   Metal5      43.47%   37.30 to 45.57%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+   TopMetal1   44.05%   43.59 to 45.02%     block 25.00 to 70.00%
+   TopMetal2    0.00%   0.00 to 0.00%       block 25.00 to 70.00%
+   LBE          0.00%   -                   block 20.00% at most
+   DENSITY PASS: no marker on the 36 rules that the block decides; TM2.c is left to the chip
+
+Metal2 (1.65 points over its block minimum) and Activ (2.47 points) have the
+thinnest margins. The windows are the fill step's measure on the deck's
+window positions. A new layout is needed for the other faults above, and its
+filled GDS has to pass this check again.
