@@ -383,6 +383,14 @@ global_connect
 # the chip delivers them within 100 ps at the ports. Buffers of the tree's own kind go between the s_axil_aclk port
 # and its tree until its mean insertion delay at the slow corner reaches that of clk.
 set_propagated_clock [all_clocks]
+
+# Time the clock wires as Metal4 while balancing
+# The kit's clock wire resistance, near Metal2's, weighs long clock wires too heavily. On the final layout of
+# 109161c, placement estimates with it put the clk leaves within 0.418 ns at slow where the extraction read 0.547 ns,
+# and left the tracker's and the FFT's leaves early; an estimate with Metal4's resistance and capacitance read
+# 0.520 ns and followed the extraction leaf by leaf with a slope of 0.99 and 0.023 ns rms. The kit's values come back
+# for the repairs below.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 
 proc mean_latency {clock} {
@@ -411,18 +419,25 @@ proc add_port_buffer {port index} {
   $buffer setPlacementStatus PLACED
 }
 
+# The first buffer also takes the port's long net off the tree and sharpens its slope, so it adds less delay than
+# each further buffer. The stage delay is therefore measured on the second buffer. Measured on the first, the count
+# came out high: at the clock tree stage of 109161c the tree read 2.89 ns against clk's 2.34 ns, and at its final
+# layout 3.024 ns against 2.159 ns at slow, with a latest sink over the 3.0 ns insertion limit.
 set target [mean_latency clk]
-set start [mean_latency s_axil_aclk]
 add_port_buffer s_axil_aclk 0
 estimate_parasitics -placement
-set stage [expr {[mean_latency s_axil_aclk] - $start}]
-set count [expr {max(0, round(($target - $start) / $stage) - 1)}]
-for {set index 1} {$index <= $count} {incr index} {
+set first [mean_latency s_axil_aclk]
+add_port_buffer s_axil_aclk 1
+estimate_parasitics -placement
+set second [mean_latency s_axil_aclk]
+set stage [expr {$second - $first}]
+set count [expr {max(2, 2 + round(($target - $second) / $stage))}]
+for {set index 2} {$index < $count} {incr index} {
   add_port_buffer s_axil_aclk $index
 }
 estimate_parasitics -placement
-puts [format "s_axil_aclk mean insertion delay %.2f ns with %d buffers, clk %.2f ns" \
-  [expr {[mean_latency s_axil_aclk] * 1e9}] [expr {$count + 1}] [expr {$target * 1e9}]]
+puts [format "s_axil_aclk mean insertion delay %.2f ns with %d buffers of %.3f ns, clk %.2f ns" \
+  [expr {[mean_latency s_axil_aclk] * 1e9}] $count [expr {$stage * 1e9}] [expr {$target * 1e9}]]
 
 # Delay the earliest leaves of clk
 # The builder balances the gate tree against the register tree coarsely. At the release 2.0 outline a few register
@@ -488,6 +503,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Legalize the tree buffers
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 detailed_placement
 

@@ -73,8 +73,8 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE = 200
-# Largest lead, in ns at slow, of a clk leaf's earliest sink over the clock's latest sink. It leaves 0.1 ns of the
-# 0.5 ns skew limit to routing and the ECO.
+# Largest lead, in ns at slow, of a clk leaf's earliest sink over the clock's latest sink, with the clock wires
+# estimated as Metal4. It leaves 0.1 ns of the 0.5 ns skew limit to routing and the ECO.
 export CLOCK_LEAF_WINDOW = 0.40
 export HOLD_REPAIR_MARGIN = 0.1
 
