@@ -975,7 +975,9 @@ of its driver.
 The tree builder balances each clock alone, but the two clocks are timed as
 synchronous and reach the ports within 100 ps of each other. Buffers between
 the ``s_axil_aclk`` port and its tree therefore bring its mean insertion delay
-up to that of ``clk`` at the slow corner.
+up to that of ``clk`` at the slow corner. The first of them also takes the
+port's long net off the tree and sharpens its slope, so it adds less than each
+further one, and the count is taken from the delay of the second.
 
 Each clock gate is split by location before the tree is built. Its sinks are
 halved along the wider side of their box until each group holds at most 64
@@ -1010,6 +1012,19 @@ the builder would put them on a tree of their own, balanced only coarsely
 against the registers. Afterwards each SRAM clock pin gets a leaf buffer of
 its own, a copy of the nearest register leaf on the same parent net, so the
 SRAMs are clocked at the registers' depth.
+
+The builder balances the gate tree against the register tree coarsely. Every
+``clk`` leaf whose earliest sink leads the clock's latest sink by more than
+0.40 ns (``CLOCK_LEAF_WINDOW``) therefore gets a copy of itself in front, as
+long as its own latest sink stays behind the clock's, in up to three rounds.
+This step and the ``s_axil_aclk`` buffers estimate the clock wires with
+Metal4's resistance and capacitance. The kit's clock wire values, near
+Metal2's, weigh long clock wires too heavily. On the final layout of 109161c
+(``runs/rtl_mends.rst``) they read the spread of the leaves 0.13 ns smaller
+than the extraction did, and left the tracker's and the FFT's leaves early,
+while the Metal4 estimate followed the extraction leaf by leaf to 0.023 ns
+rms. The repairs that follow use the kit's
+values.
 
 The constraints are read again once the tree stands, so the port budgets count
 from the mean clock arrival at the registers, and setup and hold are repaired

@@ -149,8 +149,43 @@ net different prefixes. That change has not run.
 The clock tree report read ``clk`` from 1.859 ns (tracker registers) to
 2.406 ns (the record FIFO's registers) at slow, a skew of 0.547 ns, where the
 layout of ea6bce1 read 0.476 ns. The tracker loop's 243 registers spread over
-0.298 ns, and its 20 worst setup paths had +0.519 ns or more. The cause of the
-wider skew has not been looked into.
+0.298 ns, and its 20 worst setup paths had +0.519 ns or more.
+
+The clock tree stage had balanced the leaves on placement estimates with the
+kit's clock wire values. On the same final database, each clk leaf's earliest
+sink was measured at slow with the extraction and with estimates (one
+OpenROAD session each, 1,977 leaves, scripts kept outside the tree):
+
+.. code-block:: text
+
+   Clock wire model             Skew      Fit to the extraction (slope, rms, worst residuals)
+   extraction (final.spef)      0.547 ns  -
+   kit's clock wire values      0.418 ns  0.862, 0.052 ns, -0.134 / +0.167 ns
+   Metal2 layer values          0.465 ns  0.719, 0.060 ns, -0.168 / +0.196 ns
+   Metal3 layer values          0.456 ns  0.943, 0.039 ns, -0.087 / +0.133 ns
+   Metal4 layer values          0.520 ns  0.992, 0.023 ns, -0.062 / +0.061 ns
+
+The kit's values, near Metal2's resistance, put the tracker's leaves 0.42 ns
+later than the extraction and the record FIFO's 0.26 ns later, so the leaf
+delays, with their 0.40 ns window on that estimate, left the tracker and the
+FFT's gated leaves early. Replaying the leaf delays on the Metal4 estimate of
+this tree, with each delay taken as 0.145 ns of extracted delay, predicts an
+extracted skew of about 0.41 ns with 43 leaves delayed. Commit 9a26e5e
+estimates the clock wires with Metal4's values for the clock tree stage's two
+balancing steps and gives the kit's values back for its repairs.
+
+``s_axil_aclk`` came out at 3.015 to 3.041 ns, a mean 0.865 ns later than
+``clk``'s 2.159 ns, though its port buffers are meant to match the two means.
+The stage counted them from the delay that the first buffer added (25
+buffers: 2.89 ns against clk's 2.34 ns at the clock tree stage). The first
+buffer also takes the port's long net off the tree and sharpens its slope, so
+it adds less than each further one. Commit 9a26e5e takes the delay of one
+buffer from the second. On the final layout the paths between the clocks had
+room for the move: setup +2.97 ns from ``clk`` to ``s_axil_aclk`` and +2.08 ns
+the other way at slow, hold +0.06 ns from ``clk`` to ``s_axil_aclk`` at fast,
+which an earlier ``s_axil_aclk`` widens, and hold +0.22 ns the other way
+(read-back addresses into the burst and channel power SRAMs), which it
+narrows and the hold repairs of the later stages have to take up.
 
 Sign-off ran beside the own checks and had not ended when this record was
 written, so its verdict is not known. Its gate-level simulation reads the same
