@@ -111,6 +111,7 @@ module four_state_tb;
   integer errors = 0;
   integer core_checks = 0;
   integer axil_checks = 0;
+  integer scan_checks = 0;
 
   task check_bit;
     input value;
@@ -123,12 +124,18 @@ module four_state_tb;
     end
   endtask
 
+  // The scan chains hold registers of both resets: chain 3 ends on an IRQ event register, which is clocked by clk
+  // and cleared by the AXI4-Lite reset alone (doc/interface.rst, Resets). scan_out is therefore checked once both
+  // resets have acted.
   always @(negedge clk) begin
     if (core_edges >= 2) begin
       check_bit(s_burst_tready, "s_burst_tready");
       check_bit(m_rec_tvalid, "m_rec_tvalid");
       check_bit(m_rec_tlast, "m_rec_tlast");
-      for (integer k = 0; k < 8; k = k + 1) check_bit(scan_out[k], "scan_out");
+      if (axil_edges >= 2) begin
+        for (integer k = 0; k < 8; k = k + 1) check_bit(scan_out[k], "scan_out");
+        scan_checks = scan_checks + 1;
+      end
       core_checks = core_checks + 1;
     end
     if (axil_edges >= 2) begin
@@ -145,16 +152,18 @@ module four_state_tb;
   // Report progress and judge the run
   initial begin
     wait (core_edges == 2);
-    $display("[%0d] core reset acted, checking s_burst_tready, m_rec_tvalid, m_rec_tlast and scan_out", cycle);
+    $display("[%0d] core reset acted, checking s_burst_tready, m_rec_tvalid and m_rec_tlast", cycle);
     wait (axil_edges == 2);
-    $display("[%0d] AXI4-Lite reset acted, checking its ready and valid outputs and irq", cycle);
+    $display("[%0d] AXI4-Lite reset acted, checking its ready and valid outputs, irq and scan_out", cycle);
     wait (cycle == RUN_CYCLES / 2);
     $display("[%0d] %0d errors so far", cycle, errors);
     wait (cycle == RUN_CYCLES);
     @(negedge clk);
     #1;
-    $display("[%0d] %0d core and %0d AXI4-Lite cycles checked, %0d errors", cycle, core_checks, axil_checks, errors);
-    if (errors == 0 && core_checks >= RUN_CYCLES - 2 && axil_checks >= RUN_CYCLES - 4) $display("FOUR-STATE PASS");
+    $display("[%0d] %0d core, %0d AXI4-Lite and %0d scan cycles checked, %0d errors", cycle, core_checks, axil_checks,
+             scan_checks, errors);
+    if (errors == 0 && core_checks >= RUN_CYCLES - 2 && axil_checks >= RUN_CYCLES - 4 && scan_checks >= RUN_CYCLES - 4)
+      $display("FOUR-STATE PASS");
     else $display("FOUR-STATE FAIL");
     $finish;
   end
