@@ -4,7 +4,7 @@ Three RTL mends and their layout
 Three faults were mended in the RTL after the freeze of release 2.0, and the
 mended RTL was laid out at the outline of release 2.0. This record holds the
 cause and fix of each, the tests that show them, and the clean-checkout runs
-of the mended RTL, which have not yet given a signed-off layout.
+of the mended RTL, the last of which, commit 966357f, is release 2.0.
 
 Offered rate with a short burst between long ones
 -------------------------------------------------
@@ -187,12 +187,9 @@ which an earlier ``s_axil_aclk`` widens, and hold +0.22 ns the other way
 (read-back addresses into the burst and channel power SRAMs), which it
 narrows and the hold repairs of the later stages have to take up.
 
-Sign-off ran beside the own checks and had not ended when this record was
-written, so its verdict is not known. Its gate-level simulation reads the same
-netlist, which Verilog readers refuse.
-
-Density of the filled GDS
--------------------------
+Sign-off ran beside the own checks, and the session that had started the run
+ended before sign-off did, so no verdict was written. Its gate-level
+simulation would have read the same netlist, which Verilog readers refuse.
 
 ``make density`` (the target of commit 82b829a, run from a later checkout
 with ``DENSITY_GDS`` on that run's ``final_filled.gds``, 3 threads, 890 s)
@@ -214,7 +211,71 @@ global TopMetal2 minimum, left to the chip.
    LBE          0.00%   -                   block 20.00% at most
    DENSITY PASS: no marker on the 36 rules that the block decides; TM2.c is left to the chip
 
-Metal2 (1.65 points over its block minimum) and Activ (2.47 points) have the
+Metal2 (1.65 points over its block minimum) and Activ (2.47 points) had the
 thinnest margins. The windows are the fill step's measure on the deck's
-window positions. A new layout is needed for the other faults above, and its
-filled GDS has to pass this check again.
+window positions.
+
+Clean-checkout run of 9a26e5e
+-----------------------------
+
+A fresh clone of commit 9a26e5e (the ECO's name prefixes of a636c4b and the
+clock tree stage of 9a26e5e above) with ``build/`` linked to an empty folder
+and an empty HOME ran ``make signoff`` on 12 threads from 19:18. Synthesis,
+scan and placement gave the databases of the run of 109161c byte for byte,
+and so did the clock tree stage's input. The clock tree stage then read:
+
+.. code-block:: text
+
+   s_axil_aclk mean insertion delay 2.06 ns with 17 buffers of 0.094 ns, clk 2.10 ns
+   Leaf delay round 1: latest clk sink 2.423 ns, 26 leaves delayed
+   Leaf delay round 2: latest clk sink 2.423 ns, 0 leaves delayed
+
+On the Metal4 estimate the leaves then spread over 0.410 ns. The global route
+read setup -0.04 ns, TNS -0.16 ns and hold +0.09 ns with no overflow (-0.09
+and -1.02 ns in the run of 109161c), and the detailed route took 1,773 s.
+``make clock-tree-report`` on that route's own extraction (a copy of the
+database, extracted in a session outside the run) read a ``clk`` skew of
+0.460 ns at slow, and ``s_axil_aclk`` at 2.184 to 2.211 ns.
+
+.. code-block:: text
+
+   first ECO round, before repair    worst slack max -0.36  (slow, 1.12 x RC, routed fill on ground)
+   first ECO round, after its route  worst slack max 0.24   min 0.05   tns max 0.00   (1,129 s)
+   second ECO round, after its route worst slack max 0.33   min 0.05   tns max 0.00   (740 s)
+
+The first round put one clock delay buffer in (``u_impulse_detector.part_cross[15]``),
+the second three on the tracker's ``gain_i`` registers. The final database read
++0.37 ns of setup at slow on the flow's extraction. With the plain first fill
+on ground the final layout read +0.166 ns, and the timing-aware fill kept
+4,665 wire rectangles clear. Sign-off and the own checks then read:
+
+.. code-block:: text
+
+   SIGNOFF PASS bokaro_ina: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check-floorplan   61 passed, 0 failed
+   four-state        ERROR: scan_out is x at cycle 2 ... FOUR-STATE FAIL
+   scan-shift        8 chains (1,235 or 1,236 flops), every bit back unchanged, SCAN-SHIFT PASS
+   clock-tree-report clk 1.943 to 2.401 ns, skew 0.458 ns at slow, 0.243 ns at fast; s_axil_aclk 2.188 to 2.215 ns at slow
+   stall-slack       setup +1.412 ns at slow, hold +0.354 ns at fast
+   fill-timing       setup +0.226 ns at slow, hold +0.058 ns at fast, fill on ground
+   density           no marker on the 36 rules that the block decides; TM2.c left to the chip
+
+Every check passed but the four-state simulation. Since the IRQ mend the IRQ
+event registers are clocked by clk and cleared by the AXI4-Lite reset alone,
+and scan chain 3 ends on ``u_registers.event_pending[0]``. The bench judged
+``scan_out`` from the second clk edge of the core reset, one cycle before the
+AXI4-Lite reset acts, and read ``scan_out[3]`` unknown there; from the next
+cycle on it read every output known. Commit 966357f judges ``scan_out`` once
+both resets have acted. On this run's netlist the bench then passed (399
+core, 398 AXI4-Lite and 398 scan cycles, no error), and on a copy with that
+register's reset pin tied high it failed. Release 2.0 is therefore the
+clean-checkout run of 966357f, whose flow inputs are those of 9a26e5e.
+
+The clock tree now reads 0.458 ns of skew where the run of 109161c read
+0.547 ns, and ``s_axil_aclk`` 2.198 ns mean against ``clk``'s 2.152 ns. The
+tracker loop's 243 registers spread over 0.184 ns at slow (0.298 ns in the
+run of 109161c), and the loop's 20 worst setup paths have +0.601 ns or more.
+The earliest ``clk`` sinks are now two single capture registers of the SRAM
+wrappers (``u_error_bank0.capture_1[17]``, ``u_burst_bank0.capture_0[4]``),
+0.02 ns ahead of the next.
+
