@@ -8,12 +8,9 @@ on the west edge, the record stream leaves on the east edge, and the
 AXI4-Lite, interrupt, scan, clock and reset pins are on the south edge. This
 page tells you what the block needs from the chip and what it gives back.
 
-Release 2.0 is not yet signed off. The outline and the scan chains below are
-those of the clean-checkout run of commit 109161c (``runs/rtl_mends.rst``),
-the latest layout, which did not pass every own check and wrote no hand-off.
-The pin map and the tables that name release 1.1 (commit 364beb5) give that
-release's figures, and that release's views are the signed-off ones. The
-block's sign-off leaves the kit's density rule TM2.c to you (see Metal fill).
+This page is true of release 2.0, the clean-checkout run of commit 966357f
+(``runs/rtl_mends.rst``), and its figures are that run's. The block's
+sign-off leaves the kit's density rule TM2.c to you (see Metal fill).
 
 Views
 -----
@@ -68,7 +65,7 @@ Pins
 The signal pins are 0.2 um wide and 0.72 um deep. They sit on Metal3 at a
 2.52 um pitch on the west and east edges, and on Metal2 at a 2.4 um pitch on
 the south edge. The table gives each port's span along its edge, from the
-south-west corner, in release 1.1 (commit 364beb5). Buses are interleaved
+south-west corner, in release 2.0 (commit 966357f). Buses are interleaved
 with their neighbours, so take the exact place of each bit from
 ``lef/pins.tsv``.
 
@@ -112,21 +109,21 @@ divider, so that both ports carry the same 40 ns shift clock in phase.
 The block's insertion delay is the mean clock arrival at its registers,
 measured from each port.
 
-.. list-table:: Insertion delay, release 1.1 (commit 364beb5)
+.. list-table:: Insertion delay, release 2.0 (commit 966357f)
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``s_axil_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 1.874
-     - 2.486
+     - 2.099
+     - 2.110
    * - typical (1.2 V, 25 C)
-     - 1.216
-     - 1.586
+     - 1.355
+     - 1.355
    * - fast (1.32 V, -40 C)
-     - 0.844
-     - 1.111
+     - 0.937
+     - 0.955
 
 Port budgets
 ------------
@@ -205,7 +202,9 @@ Each chain has 1,235 or 1,236 flops, and chain 7 starts with the 81 flops of
 ``s_axil_aclk`` and has its lockup latch after flop 81.
 The latch is open while ``s_axil_aclk`` is low and adds no shift cycle, so a
 full load takes 1,236 shift cycles. The last flop of each chain has a reset,
-so no scan output is unknown after reset.
+so no scan output is unknown once both resets have acted. Chain 3 ends on an
+IRQ event register, which is clocked by ``clk`` and cleared by
+``s_axil_aresetn`` alone.
 
 For the test, drive ``test_mode`` high and keep it high, bypass the clock
 divider, and hold both resets inactive. Shift with ``scan_en`` high at 25 MHz.
@@ -239,25 +238,25 @@ The block's static drop was measured with ideal supplies at those crossings
 into ``signoff/power_sources.toml``). Budget it apart from the drop in your
 own grid up to the crossings, and add the two.
 
-.. list-table:: Power and drop, release 1.1 (commit 364beb5)
+.. list-table:: Power and drop, release 2.0 (commit 966357f)
    :header-rows: 1
 
    * - Item
      - Value
    * - Power, workload run, ``func``, typical corner
-     - 109.0 mW
+     - 104.2 mW
    * - of which clock network
-     - 41.2 mW
+     - 40.3 mW
    * - of which SRAMs
      - 8.8 mW
    * - of which leakage
-     - 0.023 mW
+     - 0.022 mW
    * - Workload length and energy
-     - 254.9 us, 27.8 uJ
+     - 254.9 us, 26.6 uJ
    * - Static drop, VDD
-     - 1.47 mV (0.122%)
+     - 1.46 mV (0.122%)
    * - Static drop, VSS
-     - 1.40 mV (0.117%)
+     - 1.69 mV (0.141%)
    * - Drop limit inside the block, each rail
      - 3%
 
@@ -273,7 +272,7 @@ takes the wires at the slow and fast corners as the nominal capacitance times
 1.12 and 0.88. The slow and fast figures on this page are estimates to that
 extent.
 
-.. list-table:: Sign-off slack, release 1.1 (commit 364beb5)
+.. list-table:: Sign-off slack, release 2.0 (commit 966357f)
    :header-rows: 1
 
    * - Mode, corner
@@ -281,29 +280,28 @@ extent.
      - Worst hold (ns)
      - Tightest path
    * - ``func``, slow
-     - 0.210
-     - 0.207
-     - setup in the tracker, into ``u_tracker.gain_q[8]``
+     - 0.335
+     - 0.143
+     - setup into ``u_error_bank0.capture_0[31]``
    * - ``func``, typical
-     - 1.792
-     - 0.121
-     - hold into the scan input of
-       ``u_spectrum_engine.u_fft.u_stage1.out_sample[13]``
+     - 1.839
+     - 0.100
+     - hold into ``u_error_bank0.macro_512x32.u_macro/A_ADDR[0]``
    * - ``func``, fast
-     - 2.582
-     - 0.022
-     - hold on register read-back into ``s_axil_rdata[26]``
+     - 2.617
+     - 0.029
+     - hold into ``u_chan_state.macro_256x32.u_macro/A_ADDR[3]``
    * - ``shift``, slow
-     - 17.491
-     - 0.207
+     - 17.250
+     - 0.143
      - hold as in ``func``
    * - ``shift``, typical
-     - 18.320
-     - 0.121
+     - 18.182
+     - 0.100
      - hold as in ``func``
    * - ``shift``, fast
-     - 18.795
-     - 0.022
+     - 18.709
+     - 0.029
      - hold as in ``func``
 
 Metal fill
@@ -344,7 +342,7 @@ Metal5 from the wires of the paths within 0.3 ns of their setup limit
 (``doc/plan.rst``), so the near-critical wires of a layer may have fill-free
 channels beside them.
 
-.. list-table:: Density of the GDS of release 1.1 (commit 364beb5) before and after the fill, from the fill step's own measure
+.. list-table:: Density of the GDS of release 2.0 (commit 966357f) before and after the fill, from the fill step's own measure
    :header-rows: 1
 
    * - Layer
@@ -353,44 +351,44 @@ channels beside them.
      - 800 um windows after
      - Kit's rules
    * - Activ
-     - 32.17%
-     - 37.21%
-     - 34.28 to 38.51%
+     - 32.20%
+     - 37.44%
+     - 34.71 to 38.64%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
-     - 17.38%
-     - 17.38%
-     - 16.95 to 18.50%
+     - 17.36%
+     - 17.36%
+     - 17.05 to 18.44%
      - 15% or more
    * - Metal1
-     - 28.23%
-     - 45.19%
-     - 43.95 to 46.05%
+     - 28.35%
+     - 45.09%
+     - 43.77 to 45.69%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 13.66%
-     - 36.39%
-     - 32.23 to 37.27%
+     - 13.76%
+     - 36.65%
+     - 32.14 to 38.12%
      - as Metal1
    * - Metal3
-     - 16.70%
-     - 38.60%
-     - 33.95 to 40.62%
+     - 16.62%
+     - 38.95%
+     - 34.33 to 40.73%
      - as Metal1
    * - Metal4
      - 12.87%
-     - 41.61%
-     - 34.12 to 42.67%
+     - 42.52%
+     - 35.37 to 44.42%
      - as Metal1
    * - Metal5
-     - 6.14%
-     - 42.33%
-     - 36.01 to 44.92%
+     - 5.69%
+     - 43.47%
+     - 37.38 to 45.44%
      - as Metal1
    * - TopMetal1
-     - 5.72%
-     - 44.01%
-     - 43.04 to 45.25%
+     - 5.64%
+     - 44.05%
+     - 43.59 to 45.02%
      - 25 to 70%
    * - TopMetal2
      - 0%
@@ -408,17 +406,17 @@ layout with its own fill tied to ground, at sign-off's capacitance scaling. A
 grounded piece of fill couples at least as much as a floating one, so these
 figures bound what the floating fill costs.
 
-.. list-table:: Worst slack in ``func`` with the fill tied to ground, release 1.1 (commit 364beb5)
+.. list-table:: Worst slack in ``func`` with the fill tied to ground, release 2.0 (commit 966357f)
    :header-rows: 1
 
    * - Check
      - Without fill (sign-off)
      - With the fill on ground
    * - Setup at slow
-     - 0.210 ns
-     - 0.042 ns
+     - 0.335 ns
+     - 0.226 ns
    * - Hold at fast
-     - 0.022 ns
-     - 0.057 ns
+     - 0.029 ns
+     - 0.058 ns
 
 Your TopMetal2 over the block is in none of these figures.

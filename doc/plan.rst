@@ -931,7 +931,9 @@ The ends are chosen chain by chain from chain 0. A chain starts on the free
 ``clk`` flop nearest its ``scan_in`` pin (chain 7 on the free ``s_axil_aclk``
 flop) and ends on the free ``clk`` flop with a reset nearest its ``scan_out``
 pin, where a free flop is one not yet taken and not a stage of a reset
-synchronizer. No scan output is therefore unknown after reset. The scan pins
+synchronizer. No scan output is therefore unknown once both resets have
+acted; a chain may end on a ``clk`` flop that the AXI4-Lite reset clears, such
+as an IRQ event register. The scan pins
 take the south edge's 7.7 ns in ``shift``. In ``func`` they carry no data but
 are still timed against ``clk`` at 8.51 ns, where 7.7 ns would leave 0.22 ns
 after the uncertainty and the scan pin's setup time (0.34 ns at slow), less
