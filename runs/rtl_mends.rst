@@ -279,3 +279,164 @@ The earliest ``clk`` sinks are now two single capture registers of the SRAM
 wrappers (``u_error_bank0.capture_1[17]``, ``u_burst_bank0.capture_0[4]``),
 0.02 ns ahead of the next.
 
+Release 2.0: clean-checkout run of 966357f
+------------------------------------------
+
+A fresh clone of commit 966357f with ``build/`` linked to an empty folder and
+an empty HOME ran ``make signoff`` on 12 threads from 21:42, while the run of
+9a26e5e was in its sign-off and a CI run of 41f5e61 ran beside it. Every
+database from synthesis through the final one, the final netlist and DEF, and
+the filled GDS are those of the run of 9a26e5e byte for byte, but the global
+route's database, which differs in 12 bytes of 146.8 MB while its log and
+report match and the detailed route built from it is the same. The SPEF and
+the unfilled GDS differ only in their date stamps (the SPEF's ``*DATE`` line,
+and the GDS's library and structure dates, its other records compared equal).
+``make signoff`` ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS bokaro_ina: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check-floorplan   61 passed, 0 failed
+   four-state        399 core, 398 AXI4-Lite and 398 scan cycles checked, 0 errors, FOUR-STATE PASS
+   scan-shift        8 chains (1,235 or 1,236 flops), every bit back unchanged, SCAN-SHIFT PASS
+   clock-tree-report clk 1.943 to 2.401 ns, skew 0.458 ns at slow, 0.243 ns at fast; s_axil_aclk 2.188 to 2.215 ns at slow
+   stall-slack       setup +1.412 ns at slow, hold +0.354 ns at fast
+   fill-timing       setup +0.226 ns at slow, hold +0.058 ns at fast, fill on ground
+   density           no marker on the 36 rules that the block decides; TM2.c left to the chip
+   handoff           75 files match, commit 966357f110cd, sign-off PASS
+
+``make release`` on its output then read:
+
+.. code-block:: text
+
+   SIGNOFF PASS bokaro_ina: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   Recorded the release run in build/handoff/manifest.json: PASS, sign-off run PASS
+   HANDOFF-MANIFEST PASS: 75 files match, commit 966357f110cd, sign-off PASS, release run PASS
+
+The density of the filled GDS as the kit's deck measured it (``make
+density``), with the fill step's measure over the 15 windows of 800 um:
+
+.. code-block:: text
+
+    Layer        Block   Windows             Kit's limits
+    Activ       37.44%   34.71 to 38.64%     block 35.00 to 55.00%, windows 25.00 to 65.00%
+    GatPoly     17.36%   17.05 to 18.44%     block 15.00% or more
+    Metal1      45.09%   43.77 to 45.69%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+    Metal2      36.65%   32.14 to 38.12%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+    Metal3      38.95%   34.33 to 40.73%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+    Metal4      42.52%   35.37 to 44.42%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+    Metal5      43.47%   37.38 to 45.44%     block 35.00 to 60.00%, windows 25.00 to 75.00%
+    TopMetal1   44.05%   43.59 to 45.02%     block 25.00 to 70.00%
+    TopMetal2    0.00%   0.00 to 0.00%       block 25.00 to 70.00%
+    LBE          0.00%   -                   block 20.00% at most
+
+Metal2 (1.65 points over its block minimum) and Activ (2.44 points) have the
+thinnest margins.
+
+Wall time of each stage, written by ``scripts/stage_times.py`` from the run's
+logs, before the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time, s
+     - Peak memory, GB
+   * - synthesis
+     - 83
+     - 1.3
+   * - scan insertion
+     - 6
+     - 0.4
+   * - floorplan
+     - 3
+     - 0.3
+   * - power grid
+     - 5
+     - 0.3
+   * - global placement
+     - 329
+     - 1.1
+   * - detailed placement
+     - 67
+     - 1.0
+   * - clock tree
+     - 247
+     - 1.5
+   * - global route
+     - 402
+     - 2.8
+   * - detailed route
+     - 1,572
+     - 7.3
+   * - routed layout: stream
+     - 14
+     - 0.9
+   * - routed layout: first fill
+     - 430
+     - 1.8
+   * - routed layout: timing with the first fill
+     - 90
+     - 1.5
+   * - routed layout: timing-aware fill
+     - 368
+     - 1.7
+   * - first ECO round: extraction without fill
+     - 42
+     - 1.2
+   * - first ECO round: extraction with fill
+     - 90
+     - 1.5
+   * - first ECO round: repair and route
+     - 913
+     - 8.7
+   * - ECO result: stream
+     - 13
+     - 0.8
+   * - ECO result: first fill
+     - 392
+     - 1.7
+   * - ECO result: timing with the first fill
+     - 104
+     - 1.5
+   * - ECO result: timing-aware fill
+     - 380
+     - 1.7
+   * - second ECO round: extraction without fill
+     - 44
+     - 1.2
+   * - second ECO round: extraction with fill
+     - 103
+     - 1.5
+   * - second ECO round: repair and route
+     - 645
+     - 8.2
+   * - final database
+     - 119
+     - 1.5
+   * - final GDS
+     - 13
+     - 0.8
+   * - final layout: first fill
+     - 375
+     - 1.6
+   * - final layout: timing with the first fill
+     - 98
+     - 1.5
+   * - final layout: timing-aware fill
+     - 386
+     - 1.7
+   * - flow stages in all
+     - 7,334
+     -
+
+After the fill, from the times at which each step's last file was written:
+
+.. code-block:: text
+
+   hand-off done                                    1613 s
+   whole run, from its start                        8972 s
+
+The detailed route took 1,572 s (1,773 s in the run of 9a26e5e), the two ECO
+rounds with their extractions 1,837 s,
+and the three timing-aware fills 2,663 s. The release run took 16 minutes, from 00:12 to 00:28.

@@ -86,6 +86,7 @@ clean 9a26e5e, clock balance  first ECO       0.24      0.00      0.05       n/a
 clean 9a26e5e, clock balance  second ECO      0.33      0.00      0.05       n/a       0    n/a              rtl_mends.rst
 clean 9a26e5e, clock balance  final, GDS      0.335     0.00      0.029      0         0    1,521,057        rtl_mends.rst
 9a26e5e, final fill on VSS    final, GDS      0.226     0.00      0.058      n/a       n/a  n/a              rtl_mends.rst
+clean 966357f, release 2.0    final, GDS      0.335     0.00      0.029      0         0    1,521,057        rtl_mends.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -124,4 +125,5 @@ and the clean run of 109161c, on 12 threads, reached the filled GDS, where three
 each round's own extraction without fill after its route. The clean run of 9a26e5e, on 12 threads, passed sign-off
 and every own check but the four-state simulation, whose bench judged scan_out before the AXI4-Lite reset had acted;
 its final row is sign-off's (setup at slow, hold at fast, cell area), and its ECO rows as for 109161c. Release 2.0 is
-the clean run of 966357f, whose databases equal those of 9a26e5e byte for byte.
+the clean run of 966357f, whose databases equal those of 9a26e5e byte for byte but for 12 bytes of the global
+route's, so its earlier rows are those of 9a26e5e.
