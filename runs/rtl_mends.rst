@@ -187,8 +187,8 @@ which an earlier ``s_axil_aclk`` widens, and hold +0.22 ns the other way
 (read-back addresses into the burst and channel power SRAMs), which it
 narrows and the hold repairs of the later stages have to take up.
 
-Sign-off ran beside the own checks, and the session that had started the run
-ended before sign-off did, so no verdict was written. Its gate-level
+Sign-off ran beside the own checks, and the run was stopped before sign-off
+ended, so no verdict was written. Its gate-level
 simulation would have read the same netlist, which Verilog readers refuse.
 
 ``make density`` (the target of commit 82b829a, run from a later checkout
