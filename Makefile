@@ -153,11 +153,11 @@ $(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/keys/clock_tree.key
 clock-tree: $(FLOW_BUILD)/7_clock_tree.odb
 
 # Global route
-ROUTE_SETTINGS = $(ROUTE_REPAIR_MARGIN) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_CELL) $(ANTENNA_MARGIN) \
-	$(FILL_CELLS) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_HOLD_MARGIN)
+ROUTE_SETTINGS = $(MACRO_HALO) $(ROUTE_REPAIR_MARGIN) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
+	$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_HOLD_MARGIN)
 
 $(FLOW_BUILD)/keys/global_route.key: $(FLOW_BUILD)/7_clock_tree.odb FORCE
-	$(call stage_key,$< flow/global_route.tcl flow/load.tcl $(SDC_FILES),$(ROUTE_SETTINGS))
+	$(call stage_key,$< flow/global_route.tcl flow/sram_diodes.tcl flow/load.tcl $(SDC_FILES),$(ROUTE_SETTINGS))
 
 $(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/keys/global_route.key
 	$(TIME) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/8_global_route.log
@@ -225,7 +225,7 @@ routed-fill: $(FLOW_BUILD)/9_fill.boxes
 # copies that database through when nothing needs repair. The nets that a round changes are timed without fill
 # until they are routed again, so the second round starts from the first one's routed result and its own fill. The
 # final stage reads the second round's output.
-ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES)
+ECO_INPUTS = flow/eco.tcl flow/sram_diodes.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES)
 ECO_SETTINGS = $(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
 	$(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
 	$(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS)
@@ -368,6 +368,7 @@ own-checks:
 	$(MAKE) --no-print-directory stall-slack || status=1; \
 	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory density || status=1; \
+	$(MAKE) --no-print-directory antenna-gds || status=1; \
 	exit $$status
 
 signoff-run:

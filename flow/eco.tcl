@@ -299,6 +299,8 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr r
   detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$antenna_options
 }
 check_antennas -report_file $report_folder/${output}_antennas.txt
+source flow/sram_diodes.tcl
+report_sram_diodes $report_folder/${output}_sram_diodes.txt
 check_placement
 
 save_stage $output

@@ -3,13 +3,20 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 open_stage 7_clock_tree
+source flow/sram_diodes.tcl
+set report_folder $::env(FLOW_BUILD)/reports
+
+# Antenna diodes at the SRAM inputs
+place_sram_diodes
+if {[report_sram_diodes $report_folder/8_sram_diodes_placed.txt]} {
+  error "an SRAM input has no antenna diode on its net"
+}
 
 # Routing resources
 # Metal2 carries most of the pin access and Metal3 the short hops above it, so they give up the most capacity.
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-set report_folder $::env(FLOW_BUILD)/reports
 
 # Route
 pin_access
@@ -52,6 +59,7 @@ global_route -end_incremental -congestion_report_file $report_folder/8_congestio
 # Repair antennas
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $report_folder/8_antennas.txt
+report_sram_diodes $report_folder/8_sram_diodes.txt
 check_placement -verbose
 
 # Fill the rows

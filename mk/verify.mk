@@ -74,6 +74,23 @@ density:
 	$(TIME) $(PYTHON_EXE) scripts/density.py $(DENSITY_GDS) --threads $(NUM_CORES) --work $(FLOW_BUILD)/density \
 	  --report $(DENSITY_REPORT) 2>&1 | tee $(LOGS)/density.log
 
+# Antenna check of the filled layout, with the SRAMs' own wires and gates
+# Sign-off's antenna check sees an SRAM only through its LEF. This one runs a copy of the kit's antenna deck on the
+# GDS in which a diode or driver counts for a layer only once that layer or one below it joins it to the gate, and
+# fails on any marker (scripts/antenna_gds.py).
+ANTENNA_GDS ?= $(FLOW_BUILD)/final_filled.gds
+ANTENNA_REPORT ?= $(FLOW_BUILD)/reports/antenna_gds.txt
+
+.PHONY: antenna-gds antenna-gds-selftest
+antenna-gds:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it names the Python with KLayout's module"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(TIME) $(PYTHON_EXE) scripts/antenna_gds.py $(ANTENNA_GDS) --threads $(NUM_CORES) --work $(FLOW_BUILD)/antenna \
+	  --report $(ANTENNA_REPORT) 2>&1 | tee $(LOGS)/antenna_gds.log
+
+antenna-gds-selftest:
+	scripts/antenna_gds_selftest.sh
+
 # Run the testbench, mutants and coverage through sign-off
 SIGNOFF_CORES ?= $(NUM_CORES)
 
@@ -83,7 +100,7 @@ bench:
 # Everything that continuous integration runs
 # The bench group needs only the sources, so it runs beside the flow up to global placement. The flow keeps its
 # pinned thread count, so that it places as a whole run does, and sign-off gets the rest of CI's cores.
-ci: model-test handoff-selftest fill-selftest
+ci: model-test handoff-selftest fill-selftest antenna-gds-selftest
 	$(MAKE) --no-print-directory -j2 SIGNOFF_CORES=$$(( $(CI_CORES) - $(NUM_CORES) > 1 ? $(CI_CORES) - $(NUM_CORES) : 1 )) \
 	  bench global-place
 	$(MAKE) --no-print-directory ci-checks
