@@ -153,8 +153,9 @@ $(FLOW_BUILD)/7_clock_tree.odb: $(FLOW_BUILD)/keys/clock_tree.key
 clock-tree: $(FLOW_BUILD)/7_clock_tree.odb
 
 # Global route
-ROUTE_SETTINGS = $(MACRO_HALO) $(ROUTE_REPAIR_MARGIN) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
-	$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS) $(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_HOLD_MARGIN)
+ROUTE_SETTINGS = $(MACRO_HALO) $(SRAM_INPUT_REACH) $(SRAM_INPUT_BUFFER) $(ROUTE_REPAIR_MARGIN) $(ROUTE_ADJUST_METAL2) \
+	$(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS) $(SETUP_REPAIR_MARGIN) \
+	$(SETUP_REPAIR_PASSES) $(ROUTE_HOLD_MARGIN)
 
 $(FLOW_BUILD)/keys/global_route.key: $(FLOW_BUILD)/7_clock_tree.odb FORCE
 	$(call stage_key,$< flow/global_route.tcl flow/sram_diodes.tcl flow/load.tcl $(SDC_FILES),$(ROUTE_SETTINGS))
@@ -226,7 +227,7 @@ routed-fill: $(FLOW_BUILD)/9_fill.boxes
 # until they are routed again, so the second round starts from the first one's routed result and its own fill. The
 # final stage reads the second round's output.
 ECO_INPUTS = flow/eco.tcl flow/sram_diodes.tcl flow/extract.tcl flow/fill_wires.tcl flow/load.tcl $(SDC_FILES)
-ECO_SETTINGS = $(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
+ECO_SETTINGS = $(SRAM_INPUT_REACH) $(ECO_MAX_RC) $(ECO_REPAIR_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SKEW_LIMIT) \
 	$(SETUP_REPAIR_MARGIN) $(SETUP_REPAIR_PASSES) $(ROUTE_ADJUST_METAL2) $(ROUTE_ADJUST_METAL3) $(ROUTE_ADJUST_UPPER) \
 	$(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS)
 

@@ -97,6 +97,12 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export ROUTE_ITERATIONS = 64
 export ANTENNA_ROUNDS = 3
+# An SRAM input whose driver is farther than this from its pin gets a buffer beside its diode. An SRAM's own wire
+# takes up to 82 of the antenna limit of 200 on an input, and a wire of the minimum width 0.2 um adds about 1 a
+# micron on its gate of 0.2 um2, so the pin's wire must stay under about 118 um. The buffer stands 41 to 75 um from
+# the pin.
+export SRAM_INPUT_REACH = 80
+export SRAM_INPUT_BUFFER = sg13g2_buf_2
 # Fill cells alone, since the decap cells' Metal1 breaks the kit's rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -6,10 +6,11 @@ open_stage 7_clock_tree
 source flow/sram_diodes.tcl
 set report_folder $::env(FLOW_BUILD)/reports
 
-# Antenna diodes at the SRAM inputs
+# Antenna diodes and buffers at the SRAM inputs
 place_sram_diodes
+buffer_far_sram_inputs
 if {[report_sram_diodes $report_folder/8_sram_diodes_placed.txt]} {
-  error "an SRAM input has no antenna diode on its net"
+  error "an SRAM input has no antenna diode on its net, or a driver beyond $::env(SRAM_INPUT_REACH) um"
 }
 
 # Routing resources

@@ -1,9 +1,9 @@
-# Antenna diodes at the SRAM inputs
+# Antenna diodes and buffers at the SRAM inputs
 # check_antennas sees an SRAM only through its LEF, so it counts neither the gates nor the wire inside the macro on
 # each input, and that wire alone takes up to 41% of the technology's limit of 200. Each SRAM input therefore gets
-# an antenna diode of its own in the row nearest its pin, just outside the macro's halo, where the net's route leaves
-# the logic for the pin. A wire that the router brings to the pin then meets the diode on a lower metal than the
-# long runs of the net, and the project's own check on the GDS (make antenna-gds) counts the SRAM's wire.
+# an antenna diode of its own in the row nearest its pin, just outside the macro's halo, and an input whose driver
+# is far from its pin also gets a buffer there, so that the wire on the pin stays short. The project's own check on
+# the GDS (make antenna-gds) counts the SRAM's wire and gates.
 
 # SRAM instances of the block
 proc sram_insts {} {
@@ -34,7 +34,7 @@ proc box_centre {box} {
 
 # Place a diode beside each SRAM input and connect it to the input's net
 # Each diode starts in the first row outside the halo, opposite its pin, and detailed placement then moves it and
-# its neighbours to free sites.
+# its neighbours to free sites. A wire that the router brings to the pin meets the diode where it leaves the logic.
 proc place_sram_diodes {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -79,44 +79,136 @@ proc place_sram_diodes {} {
   return $count
 }
 
-# Report each SRAM input with the nearest diode on its net, and return the number of inputs without one
-# The distance is from the pin's centre to the diode's, along x and y.
+# Buffer each SRAM input whose driver is far from its pin
+# A diode protects the pin only on the layers at and above the one that joins it to the pin's wire, and the router
+# may join it by a higher metal than the pin's own long run: on the first layout with the diodes, one address pin
+# carried 184 um of Metal4 that only Metal5 joined to its diode. So an input whose driver lies more than
+# SRAM_INPUT_REACH um from its pin (along x and y) gets a buffer beside its diode, which then drives the pin and the
+# diode alone. The pin's wire is then no longer than the way from that buffer, and the long run ends on the buffer's
+# input, a gate that the router's antenna check sees whole.
+proc buffer_far_sram_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(SRAM_INPUT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "no buffer cell $::env(SRAM_INPUT_BUFFER) in the libraries"
+  }
+  set reach [expr {$::env(SRAM_INPUT_REACH) * $dbu}]
+  set count 0
+  foreach inst [sram_insts] {
+    foreach iterm [sram_inputs $inst] {
+      set net [$iterm getNet]
+      lassign [box_centre [$iterm getBBox]] px py
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        error "the net [$net getName] of SRAM input [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+      }
+      lassign [box_centre $driver] dx dy
+      if {abs($dx - $px) + abs($dy - $py) <= $reach} continue
+      set diode [nearest_diode $iterm]
+      if {$diode eq ""} {
+        error "SRAM input [$inst getName]/[[$iterm getMTerm] getName] has no antenna diode on its net"
+      }
+      set buffer [odb::dbInst_create $block $master "sram_input_buffer_$count"]
+      set pin_net [odb::dbNet_create $block "sram_input_buffer_net_$count"]
+      $iterm disconnect
+      odb::dbITerm_connect $iterm $pin_net
+      set diode_pin [$diode findITerm A]
+      $diode_pin disconnect
+      odb::dbITerm_connect $diode_pin $pin_net
+      odb::dbITerm_connect [$buffer findITerm A] $net
+      odb::dbITerm_connect [$buffer findITerm X] $pin_net
+      $buffer setLocation [[$diode getBBox] xMax] [[$diode getBBox] yMin]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "Buffered $count SRAM inputs whose drivers were over $::env(SRAM_INPUT_REACH) um from their pins"
+  return $count
+}
+
+# The box of a net's driver: an output pin or a block pin, or nothing
+proc net_driver {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getBBox]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getBBox]
+    }
+  }
+  return ""
+}
+
+# The antenna diode on an SRAM input's net nearest its pin, or nothing
+proc nearest_diode {iterm} {
+  lassign [box_centre [$iterm getBBox]] px py
+  set nearest ""
+  set distance 0
+  foreach other [[$iterm getNet] getITerms] {
+    set diode [$other getInst]
+    if {[[$diode getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+    lassign [box_centre [$diode getBBox]] dx dy
+    set d [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $diode
+      set distance $d
+    }
+  }
+  return $nearest
+}
+
+# Report each SRAM input with the nearest diode and the driver of its net
+# Distances are from the pin's centre, along x and y. The proc returns the number of inputs without a diode on their
+# net or with a driver beyond SRAM_INPUT_REACH.
 proc report_sram_diodes {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set missing 0
+  set far 0
   set inputs 0
-  set farthest 0.0
+  set farthest_diode 0.0
+  set farthest_driver 0.0
   set out [open $file w]
-  puts $out [format "%-60s %-24s %10s" "SRAM input" "diode" "distance_um"]
+  puts $out [format "%-60s %-24s %10s %10s" "SRAM input" "diode" "diode_um" "driver_um"]
   foreach inst [sram_insts] {
     foreach iterm [sram_inputs $inst] {
       incr inputs
       lassign [box_centre [$iterm getBBox]] px py
-      set nearest ""
-      set distance 0.0
-      foreach other [[$iterm getNet] getITerms] {
-        set diode [$other getInst]
-        if {[[$diode getMaster] getName] ne $::env(ANTENNA_CELL)} continue
-        lassign [box_centre [$diode getBBox]] dx dy
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        set driver_text -
+        incr far
+      } else {
+        lassign [box_centre $driver] dx dy
         set d [expr {(abs($dx - $px) + abs($dy - $py)) / double($dbu)}]
-        if {$nearest eq "" || $d < $distance} {
-          set nearest [$diode getName]
-          set distance $d
+        set farthest_driver [expr {max($farthest_driver, $d)}]
+        set driver_text [format %.2f $d]
+        if {$d > $::env(SRAM_INPUT_REACH)} {
+          incr far
         }
       }
-      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {$nearest eq ""} {
+      set diode [nearest_diode $iterm]
+      if {$diode eq ""} {
         incr missing
-        puts $out [format "%-60s %-24s %10s" $pin none -]
+        puts $out [format "%-60s %-24s %10s %10s" $pin none - $driver_text]
       } else {
-        set farthest [expr {max($farthest, $distance)}]
-        puts $out [format "%-60s %-24s %10.2f" $pin $nearest $distance]
+        lassign [box_centre [$diode getBBox]] dx dy
+        set d [expr {(abs($dx - $px) + abs($dy - $py)) / double($dbu)}]
+        set farthest_diode [expr {max($farthest_diode, $d)}]
+        puts $out [format "%-60s %-24s %10.2f %10s" $pin [$diode getName] $d $driver_text]
       }
     }
   }
   close $out
   puts [format "SRAM inputs: %d, without a diode on their net: %d, farthest diode %.2f um from its pin" \
-    $inputs $missing $farthest]
-  return $missing
+    $inputs $missing $farthest_diode]
+  puts [format "SRAM inputs with a driver over %s um from the pin: %d, farthest driver %.2f um" \
+    $::env(SRAM_INPUT_REACH) $far $farthest_driver]
+  return [expr {$missing + $far}]
 }
