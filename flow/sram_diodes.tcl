@@ -81,11 +81,10 @@ proc place_sram_diodes {} {
 
 # Buffer each SRAM input whose driver is far from its pin
 # A diode protects the pin only on the layers at and above the one that joins it to the pin's wire, and the router
-# may join it by a higher metal than the pin's own long run: on the first layout with the diodes, one address pin
-# carried 184 um of Metal4 that only Metal5 joined to its diode. So an input whose driver lies more than
-# SRAM_INPUT_REACH um from its pin (along x and y) gets a buffer beside its diode, which then drives the pin and the
-# diode alone. The pin's wire is then no longer than the way from that buffer, and the long run ends on the buffer's
-# input, a gate that the router's antenna check sees whole.
+# may join it by a higher metal than a long run from the pin, which then counts in full with the SRAM's own wire. So
+# an input whose driver lies more than SRAM_INPUT_REACH um from its pin (along x and y) gets a buffer beside its
+# diode, which then drives the pin and the diode alone. The pin's wire is then no longer than the way from that
+# buffer, and the long run ends on the buffer's input, a gate that the router's antenna check sees whole.
 proc buffer_far_sram_inputs {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
