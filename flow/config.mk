@@ -102,6 +102,9 @@ export ANTENNA_ROUNDS = 3
 # micron on its gate of 0.2 um2, so the pin's wire must stay under about 118 um. The buffer stands 41 to 75 um from
 # the pin.
 export SRAM_INPUT_REACH = 80
+# The buffer's input gate of 0.21 um2 takes about 213 um of wire of the minimum width before the antenna limit, so
+# repeaters stand at most 120 um apart on the way from a far driver, which leaves room for detours.
+export SRAM_INPUT_REPEAT = 120
 export SRAM_INPUT_BUFFER = sg13g2_buf_2
 # Fill cells alone, since the decap cells' Metal1 breaks the kit's rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -84,7 +84,10 @@ proc place_sram_diodes {} {
 # may join it by a higher metal than a long run from the pin, which then counts in full with the SRAM's own wire. So
 # an input whose driver lies more than SRAM_INPUT_REACH um from its pin (along x and y) gets a buffer beside its
 # diode, which then drives the pin and the diode alone. The pin's wire is then no longer than the way from that
-# buffer, and the long run ends on the buffer's input, a gate that the router's antenna check sees whole.
+# buffer. The rows by the halo are full of the SRAMs' diodes and buffers, so a diode that the antenna repair adds
+# for the buffer's input may find a free site only tens of microns away and be joined above a long Metal2 run.
+# Repeaters at most SRAM_INPUT_REPEAT um apart on the straight line from the driver therefore keep every wire into
+# the buffer short enough for its gate without a diode.
 proc buffer_far_sram_inputs {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -93,7 +96,9 @@ proc buffer_far_sram_inputs {} {
     error "no buffer cell $::env(SRAM_INPUT_BUFFER) in the libraries"
   }
   set reach [expr {$::env(SRAM_INPUT_REACH) * $dbu}]
+  set repeat [expr {$::env(SRAM_INPUT_REPEAT) * $dbu}]
   set count 0
+  set repeaters 0
   foreach inst [sram_insts] {
     foreach iterm [sram_inputs $inst] {
       set net [$iterm getNet]
@@ -115,16 +120,33 @@ proc buffer_far_sram_inputs {} {
       set diode_pin [$diode findITerm A]
       $diode_pin disconnect
       odb::dbITerm_connect $diode_pin $pin_net
-      odb::dbITerm_connect [$buffer findITerm A] $net
       odb::dbITerm_connect [$buffer findITerm X] $pin_net
-      $buffer setLocation [[$diode getBBox] xMax] [[$diode getBBox] yMin]
+      set x [[$diode getBBox] xMax]
+      set y [[$diode getBBox] yMin]
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      # Repeaters on the straight line from the driver, so that no wire into the buffer is longer than the repeat
+      set steps [expr {int(ceil((abs($dx - $x) + abs($dy - $y)) / double($repeat)))}]
+      set source_net $net
+      for {set step 1} {$step < $steps} {incr step} {
+        set repeater [odb::dbInst_create $block $master "sram_input_repeater_${count}_$step"]
+        set repeater_net [odb::dbNet_create $block "sram_input_repeater_net_${count}_$step"]
+        odb::dbITerm_connect [$repeater findITerm A] $source_net
+        odb::dbITerm_connect [$repeater findITerm X] $repeater_net
+        $repeater setLocation [expr {round($dx + ($x - $dx) * $step / double($steps))}] \
+          [expr {round($dy + ($y - $dy) * $step / double($steps))}]
+        $repeater setPlacementStatus PLACED
+        set source_net $repeater_net
+        incr repeaters
+      }
+      odb::dbITerm_connect [$buffer findITerm A] $source_net
       incr count
     }
   }
   global_connect
   detailed_placement
-  puts "Buffered $count SRAM inputs whose drivers were over $::env(SRAM_INPUT_REACH) um from their pins"
+  puts "Buffered $count SRAM inputs whose drivers were over $::env(SRAM_INPUT_REACH) um from their pins, with\
+    $repeaters repeaters at most $::env(SRAM_INPUT_REPEAT) um apart on the way"
   return $count
 }
 
