@@ -12,6 +12,15 @@ This page is true of release 2.0, the clean-checkout run of commit 966357f
 (``runs/rtl_mends.rst``), and its figures are that run's. The block's
 sign-off leaves the kit's density rule TM2.c to you (see Metal fill).
 
+The GDS of release 2.0 breaks the antenna rule at one SRAM input once the
+SRAM's own wires and gates are counted, which the block's sign-off does not
+see: a copy of the kit's antenna deck in which a diode or a driver counts for
+a layer only once that layer or a lower one joins it reads
+``u_error_bank0``'s ``A_ADDR[6]`` at 226 against the cumulative limit of 200
+on the GDS of d5477dc, whose layout is release 2.0's. A chip-level antenna
+run with that deck will show it. The flow that protects the SRAM inputs has
+no release yet (``README.rst``, Status).
+
 Views
 -----
 

@@ -909,6 +909,31 @@ of ``u_chan_state``, and the AXI4-Lite, scan, clock and reset pins on the south
 edge east of ``u_chan_power``. Macro halos and channels are 40 um wide and kept
 free of cells.
 
+Each of the 1,242 SRAM inputs has an antenna diode (``sg13g2_antennanp``) of
+its own, which the global-route stage places before it routes, in the first row
+outside the halo opposite the pin (``flow/sram_diodes.tcl``). OpenROAD's
+antenna check sees an SRAM only through its LEF, so it counts neither the gates
+nor the wire inside the macro on each input, and that wire alone takes up to 82
+of the kit's cumulative limit of 200 (41%). A diode protects the pin only on
+the layers from the one that joins it to the pin's wire upward, and the router
+may join it by a higher metal than a long run from the pin, which then counts
+in full beside the SRAM's own wire (``runs/sram_antennas.rst``). So each input
+whose driver lies over 80 um from its pin (``SRAM_INPUT_REACH``) also gets a
+buffer beside its diode, which drives the pin and the diode alone: the pin's
+wire then stays short whatever layers it takes. A wire of the minimum width
+adds about 1 to the ratio of an SRAM input's gate for each micron, so the pin's
+wire has about 118 um before the limit. The rows by the halos are full of these
+diodes and buffers, so a diode that OpenROAD's antenna repair adds for a
+buffer's input may find a free site only tens of microns away and be joined
+above the run that it should protect. Repeaters (``sg13g2_buf_2``) at most 120
+um apart (``SRAM_INPUT_REPEAT``) on the straight line from the driver therefore
+keep every wire into such a buffer short enough for its gate of 0.21 um\
+:sup:`2`, which takes about 213 um of minimum-width wire, without a diode. The
+stage reports each input's diode and driver distance
+(``build/flow/reports/8_sram_diodes.txt``) and stops if a driver lies beyond
+the reach. The GDS is judged with the SRAMs' own wires and gates by ``make
+antenna-gds`` (``README.rst``).
+
 The grid has Metal1 rails, TopMetal1 straps over the block (the block's supply
 pins) and Metal5 straps over the upright SRAMs at a 30 um pair pitch, so that a
 VDD strap always crosses the 38.8 um VDD! band at each macro's pin edge. The

@@ -87,6 +87,9 @@ clean 9a26e5e, clock balance  second ECO      0.33      0.00      0.05       n/a
 clean 9a26e5e, clock balance  final, GDS      0.335     0.00      0.029      0         0    1,521,057        rtl_mends.rst
 9a26e5e, final fill on VSS    final, GDS      0.226     0.00      0.058      n/a       n/a  n/a              rtl_mends.rst
 clean 966357f, release 2.0    final, GDS      0.335     0.00      0.029      0         0    1,521,057        rtl_mends.rst
+clean b68a34c, SRAM diodes    global route    -0.04     -0.21     0.10       0         n/a  n/a              sram_antennas.rst
+clean 3701bc3, SRAM buffers   global route    -0.04     -0.24     0.09       0         n/a  n/a              sram_antennas.rst
+9cab227, repeaters, trial     global route    -0.10     -0.63     0.10       0         n/a  n/a              sram_antennas.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -127,3 +130,7 @@ and every own check but the four-state simulation, whose bench judged scan_out b
 its final row is sign-off's (setup at slow, hold at fast, cell area), and its ECO rows as for 109161c. Release 2.0 is
 the clean run of 966357f, whose databases equal those of 9a26e5e byte for byte but for 12 bytes of the global
 route's, so its earlier rows are those of 9a26e5e.
+
+The runs of the antenna protection at the SRAM inputs are in sram_antennas.rst. The clean runs of b68a34c and 3701bc3,
+on 12 threads, were stopped in their ECO rounds once their routed layouts had shown an antenna fault, and the run of
+9cab227 is a global and detailed route in the working folder from the same clock-tree database, on 12 threads.

@@ -1,0 +1,162 @@
+Antennas at the SRAM inputs
+===========================
+
+Sign-off's antenna check runs OpenROAD's ``check_antennas`` on the database,
+which sees an SRAM only through its LEF: it counts neither the gates nor the
+wire inside the macro on each input. On the filled GDS of commit d5477dc, whose
+layout is release 2.0's, a copy of the kit's antenna deck that counts a diode
+or a driver on a layer only once that layer or a lower one joins it reads
+``u_error_bank0``'s ``A_ADDR[6]`` at 226 on Metal3 against the cumulative limit
+of 200, while sign-off passed. That reading is not from a run recorded here:
+the release 2.0 GDS was not rebuilt. This record holds the runs of the flow
+that protects every SRAM input (``doc/plan.rst``, section Floorplan), and of
+the check that judges the GDS (``make antenna-gds``,
+``scripts/antenna_gds.py``). No release has been made of it.
+
+The check
+---------
+
+``make antenna-gds`` writes the stricter copy of the kit's deck into
+``build/flow/antenna`` at run time, with the three edits that make a diffusion
+count per layer, runs it on ``build/flow/final_filled.gds`` and fails on any
+marker, on a deck that its edits no longer match, on a rule that the log does
+not show running, and on a missing report. For each marker of a metal rule it
+prints the gate's place and its cumulative ratio. ``make antenna-gds-selftest``
+(part of ``make ci``) builds three small layouts from the kit's inverter with a
+Metal2 wire of 300 x 0.5 um on its input, and ran as expected on this machine
+(9 passed, 0 failed):
+
+.. code-block:: text
+
+   wire without a diode                 fails, 12 markers, cumulative ratio 620.8 from Metal2 up
+   diode joined on Metal2               passes
+   diode joined only through Metal3     fails, 12 markers; the kit's own deck passes it
+   kit deck that the edits do not match fails
+   missing GDS                          fails
+
+Diodes alone: clean-checkout run of b68a34c
+-------------------------------------------
+
+Commit b68a34c put an ``sg13g2_antennanp`` on each of the 1,242 SRAM inputs
+before the global route, in the first row outside the halo opposite its pin.
+A fresh clone with ``build/`` linked to an empty folder ran ``make signoff`` on
+12 threads from 17:44. Its clock-tree database had the same SHA-256 as that of
+a second build of the same commit in the working folder. The diodes stood 41.07 to 64.68 um from their
+pins as placed (mean 49.69), and legalisation moved three other cells (read
+on the working folder's build). The
+global route read setup -0.04 ns, TNS -0.21 ns and hold +0.10 ns with no
+overflow (release 2.0: -0.04, -0.16 and +0.09), with the diodes 41.07 to
+75.22 um from their pins after its repairs. The detailed route took 1,857 s
+with one antenna round, and ``check_antennas`` found no violation.
+
+The check ran on the routed GDS before the ECO (the stream of
+``9_detail_route``, without fill, 3 threads, 1,551 s, 4.4 GB) and found one
+gate over the limit, from Metal4 up (two markers a layer, for its two gate
+shapes):
+
+.. code-block:: text
+
+   Ant.b_Metal4 gate at 668.920, 171.910 um, cumulative ratio 232.6
+
+The gate lies inside ``u_error_bank1``, on its input ``A_ADDR[0]``. The
+deck's ratios of that gate by layer were 0.91 (Metal1), 45.41 (Metal2), 1.89
+(Metal3) and 184.40 (Metal4). ``check_antennas -net net26958 -verbose`` read
+a cumulative ratio of 187.04 at Metal4 against 200: the same external wire,
+without the SRAM's own Metal2 (the LEF gives the pin an
+``ANTENNAMAXAREACAR`` of 45.22). The routed net runs from the pin 0.73 um on
+Metal2 and 1.59 um on Metal3 into a Metal4 run of 184 um north to a Metal5
+run east to its driver, 400 um away. Its diode was legalised 19 um west of the
+pin's column and was joined to the Metal4 run by a Metal5 hop, so it counts
+for Metal5 and above only. The run was stopped in its second ECO round,
+since its layout could not pass.
+
+Buffers at far inputs: global route in the working folder
+---------------------------------------------------------
+
+Commit 4c1e8c3 added a ``sg13g2_buf_2`` beside the diode of each SRAM input
+whose driver lies over 80 um from its pin, driving the pin and the diode
+alone. Its global-route stage, run in the working folder on the clock-tree
+database of b68a34c (12 threads, 576 s), buffered 305 inputs and left every
+input's driver within 79.13 um of its pin, and read setup -0.04 ns, TNS
+-0.24 ns and hold +0.09 ns with no overflow. Commit 3701bc3 changes only a
+comment of that script.
+
+Diodes and buffers: clean-checkout run of 3701bc3
+-------------------------------------------------
+
+A fresh clone of commit 3701bc3 with ``build/`` linked to an empty folder and
+an empty HOME ran ``make signoff`` on 12 threads from 19:37. Its clock-tree
+database had the same SHA-256 as that of b68a34c's run, and its global route
+gave the same report and the same diode report as the working folder's run of
+4c1e8c3, though not the same database bytes:
+
+.. code-block:: text
+
+   global route (532 s)     setup -0.04 ns   TNS -0.24 ns   hold +0.09 ns   overflow 0
+   SRAM inputs              1,242 with a diode, 305 buffered, every driver within 79.13 um of its pin
+   nearest diode on a pin   41.07 um up to 106.79 um after the stage's repairs (u_chan_state's A_REN)
+
+The detailed route took 2,401 s and ended with no router violation. Its
+antenna loop found 7 nets over the limit, and then 1, 1 and 1 after each of
+its three rounds (7, 1 and 1 diodes). The net left, ``net31891``, runs from
+``place31892`` (a ``sg13g2_buf_2`` at 2,048.16, 929.88 um) to the input of
+``sram_input_buffer_210`` (at 2,056.80, 1,277.64 um, by the halo of
+``u_chan_state``) as a single Metal2 run of about 350 um, which
+``check_antennas`` read at a cumulative ratio of 332.73 on Metal2 against 200.
+The three diodes that the repair added on that net stand 38 to 45 um north of
+the buffer (``ANTENNA_96``, ``ANTENNA_103``, ``ANTENNA_104``), in the nearest
+free sites, and are joined to the buffer's input by a Metal3 hop and a Metal4
+run of 37 um, so they do not protect the Metal2 run.
+
+The stricter deck on the routed GDS before the ECO (3 threads, 1,584 s) found
+that gate alone, at a cumulative ratio of 333.4 from Metal2 up, and no SRAM
+input or other gate over the limit:
+
+.. code-block:: text
+
+   Ant.b_Metal2 gate at 2058.670, 1278.785 um, cumulative ratio 333.4   (and one marker for its second gate shape)
+
+The first ECO round repaired setup to +0.25 ns and hold to +0.05 ns on its
+estimates. Its own antenna loop found one net over the limit before its first
+round and again after its first and second rounds, a diode a round. The run
+was stopped in that round's third antenna round, since the repair had not
+converged in five rounds and a release from that run could not have landed in
+the session's time.
+
+Repeaters on the way to the buffers: routes in the working folder
+-----------------------------------------------------------------
+
+Commit 9cab227 puts ``sg13g2_buf_2`` repeaters on the straight line from the
+driver to each SRAM input buffer, at most 120 um apart
+(``SRAM_INPUT_REPEAT``), so that no wire into a buffer is longer than its
+gate of 0.21 um\ :sup:`2` takes without a diode (about 213 um of
+minimum-width wire). Its global and detailed route ran in the working folder
+on 12 threads, from the clock-tree database of b68a34c's build there, which
+equals that of the clean runs:
+
+.. code-block:: text
+
+   global route (435 s)     setup -0.10 ns   TNS -0.63 ns   hold +0.10 ns   overflow 0
+   SRAM inputs              1,242 with a diode, 305 buffered, 576 repeaters
+   drivers after repairs    3 inputs of u_chan_state with a driver over 80 um from the pin (83.11, 95.69
+                            and 102.05 um: A_BIST_BM[20], A_BIST_ADDR[7], A_REN)
+   detailed route (1,716 s) no router violation; 8 nets over the antenna limit, none after one round (10 diodes)
+
+The stricter deck on the routed GDS of that trial (streamed from
+``9_detail_route`` by the routed-fill stage's own two steps, without fill, 12
+threads, 1,411 s, 4.5 GB) found no marker of any of its 31 rules (the metal
+rules' lines of its report):
+
+.. code-block:: text
+
+   rule                  markers
+   Ant.b_Metal1                0
+   Ant.b_Metal2                0
+   Ant.b_Metal3                0
+   Ant.b_Metal4                0
+   Ant.b_Metal5                0
+   ANTENNA PASS
+
+These routes are a trial: the ECO, the final stages, sign-off and the own
+checks have not run on them, and no clean-checkout run of 9cab227 has been
+made.
