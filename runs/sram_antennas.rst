@@ -120,8 +120,7 @@ The first ECO round repaired setup to +0.25 ns and hold to +0.05 ns on its
 estimates. Its own antenna loop found one net over the limit before its first
 round and again after its first and second rounds, a diode a round. The run
 was stopped in that round's third antenna round, since the repair had not
-converged in five rounds and a release from that run could not have landed in
-the session's time.
+converged in five rounds.
 
 Repeaters on the way to the buffers: routes in the working folder
 -----------------------------------------------------------------
