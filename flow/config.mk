@@ -106,6 +106,9 @@ export SRAM_INPUT_REACH = 80
 # repeaters stand at most 120 um apart on the way from a far driver, which leaves room for detours.
 export SRAM_INPUT_REPEAT = 120
 export SRAM_INPUT_BUFFER = sg13g2_buf_2
+# A gate that an SRAM output drives needs a diode on its net within this distance, which leaves room for the
+# legalisation of the diode placed beside it and lets neighbouring gates on one net share a diode.
+export SRAM_LOAD_REACH = 20
 # Fill cells alone, since the decap cells' Metal1 breaks the kit's rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -217,6 +217,10 @@ if {[delay_capture_clocks $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::en
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_timing_to ${output}_repaired
 
+# Antenna diodes beside gates that the repair has put on the SRAM outputs
+source flow/sram_diodes.tcl
+place_sram_output_diodes
+
 # Legalize new and changed cells only
 set held {}
 foreach inst [$block getInsts] {
@@ -299,8 +303,10 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr r
   detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$antenna_options
 }
 check_antennas -report_file $report_folder/${output}_antennas.txt
-source flow/sram_diodes.tcl
 report_sram_diodes $report_folder/${output}_sram_diodes.txt
+if {[report_sram_output_diodes $report_folder/${output}_sram_output_diodes.txt]} {
+  error "a gate that an SRAM output drives has no antenna diode on its net"
+}
 check_placement
 
 save_stage $output

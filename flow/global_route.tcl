@@ -54,6 +54,12 @@ set sram_clock_pins [get_pins -of_objects $sram_cells -filter "direction == inpu
 set_clock_uncertainty -hold [expr {0.05 + $extra_hold}] $sram_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN)
 global_route -start_incremental
+
+# Antenna diodes beside the gates that the SRAM outputs drive, once the repairs have set those gates
+place_sram_output_diodes
+if {[report_sram_output_diodes $report_folder/8_sram_output_diodes_placed.txt]} {
+  error "a gate that an SRAM output drives has no antenna diode on its net"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_folder/8_congestion_repair_timing.rpt
 
@@ -61,6 +67,7 @@ global_route -end_incremental -congestion_report_file $report_folder/8_congestio
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $report_folder/8_antennas.txt
 report_sram_diodes $report_folder/8_sram_diodes.txt
+report_sram_output_diodes $report_folder/8_sram_output_diodes.txt
 check_placement -verbose
 
 # Fill the rows

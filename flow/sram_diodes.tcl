@@ -2,8 +2,9 @@
 # check_antennas sees an SRAM only through its LEF, so it counts neither the gates nor the wire inside the macro on
 # each input, and that wire alone takes up to 41% of the technology's limit of 200. Each SRAM input therefore gets
 # an antenna diode of its own in the row nearest its pin, just outside the macro's halo, and an input whose driver
-# is far from its pin also gets a buffer there, so that the wire on the pin stays short. The project's own check on
-# the GDS (make antenna-gds) counts the SRAM's wire and gates.
+# is far from its pin also gets a buffer there, so that the wire on the pin stays short. Each gate that an SRAM
+# output drives gets a diode beside it as well, since the SRAM's driver joins that net only on the SRAM's pin layer.
+# The project's own check on the GDS (make antenna-gds) counts the SRAM's wire and gates.
 
 # SRAM instances of the block
 proc sram_insts {} {
@@ -77,6 +78,114 @@ proc place_sram_diodes {} {
   detailed_placement
   puts "Placed $count antenna diodes at the SRAM inputs"
   return $count
+}
+
+# Gates that the SRAM outputs drive
+# Each load of an SRAM output's net other than a block or a diode, once for each instance.
+proc sram_output_loads {} {
+  set loads {}
+  foreach inst [sram_insts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set seen {}
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq $::env(ANTENNA_CELL)} continue
+        if {[lsearch -exact $seen $load_inst] >= 0} continue
+        lappend seen $load_inst
+        lappend loads [list $net $load_inst]
+      }
+    }
+  }
+  return $loads
+}
+
+# The antenna diode on a net nearest an instance, and its distance in database units, or nothing
+proc diode_near {net inst} {
+  lassign [box_centre [$inst getBBox]] ix iy
+  set nearest {}
+  foreach other [$net getITerms] {
+    set diode [$other getInst]
+    if {[[$diode getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+    lassign [box_centre [$diode getBBox]] dx dy
+    set d [expr {abs($dx - $ix) + abs($dy - $iy)}]
+    if {$nearest eq "" || $d < [lindex $nearest 1]} {
+      set nearest [list $diode $d]
+    }
+  }
+  return $nearest
+}
+
+# Place a diode beside each gate that an SRAM output drives
+# The SRAM's output driver joins the net only through the SRAM's own metal up to its pin, so on the lower layers of
+# the net the gates that it drives stand without a driver's diffusion. Each such gate whose net has no diode within
+# SRAM_LOAD_REACH um gets one of its own, on its right in the same row. Detailed placement, which the caller runs,
+# then moves it and its neighbours to free sites.
+proc place_sram_output_diodes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  if {$master eq "NULL"} {
+    error "no antenna cell $::env(ANTENNA_CELL) in the libraries"
+  }
+  set reach [expr {$::env(SRAM_LOAD_REACH) * $dbu}]
+  set core [$block getCoreArea]
+  set count 0
+  set placed 0
+  foreach load [sram_output_loads] {
+    lassign $load net inst
+    set nearest [diode_near $net $inst]
+    if {$nearest ne "" && [lindex $nearest 1] <= $reach} continue
+    while {[$block findInst "sram_output_antenna_$count"] ne "NULL"} {
+      incr count
+    }
+    set diode [odb::dbInst_create $block $master "sram_output_antenna_$count"]
+    odb::dbITerm_connect [$diode findITerm A] $net
+    set box [$inst getBBox]
+    set x [expr {min([$box xMax], [$core xMax] - [$master getWidth])}]
+    $diode setLocation $x [$box yMin]
+    $diode setPlacementStatus PLACED
+    incr placed
+  }
+  global_connect
+  puts "Placed $placed antenna diodes beside gates that the SRAM outputs drive"
+  return $placed
+}
+
+# Report each gate that an SRAM output drives with the nearest diode on its net
+# The proc returns the number of gates without a diode on their net. Legalisation may move a diode beyond
+# SRAM_LOAD_REACH, and the report counts those gates apart.
+proc report_sram_output_diodes {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set missing 0
+  set far 0
+  set gates 0
+  set farthest 0.0
+  set out [open $file w]
+  puts $out [format "%-60s %-40s %-28s %10s" "gate" "net" "diode" "diode_um"]
+  foreach load [sram_output_loads] {
+    lassign $load net inst
+    incr gates
+    set nearest [diode_near $net $inst]
+    if {$nearest eq ""} {
+      incr missing
+      puts $out [format "%-60s %-40s %-28s %10s" [$inst getName] [$net getName] none -]
+      continue
+    }
+    set d [expr {[lindex $nearest 1] / double($dbu)}]
+    set farthest [expr {max($farthest, $d)}]
+    if {$d > $::env(SRAM_LOAD_REACH)} {
+      incr far
+    }
+    puts $out [format "%-60s %-40s %-28s %10.2f" [$inst getName] [$net getName] [[lindex $nearest 0] getName] $d]
+  }
+  close $out
+  puts [format "Gates that SRAM outputs drive: %d, without a diode on their net: %d, with the nearest diode over %s um\
+    away: %d, farthest diode %.2f um" $gates $missing $::env(SRAM_LOAD_REACH) $far $farthest]
+  return $missing
 }
 
 # Buffer each SRAM input whose driver is far from its pin
