@@ -931,7 +931,18 @@ keep every wire into such a buffer short enough for its gate of 0.21 um\
 :sup:`2`, which takes about 213 um of minimum-width wire, without a diode. The
 stage reports each input's diode and driver distance
 (``build/flow/reports/8_sram_diodes.txt``) and stops if a driver lies beyond
-the reach. The GDS is judged with the SRAMs' own wires and gates by ``make
+the reach.
+
+An SRAM's output driver joins its net only through the SRAM's own metal, on
+the pin layer, so on the layers below it the gates that an SRAM output drives
+have no driver's diffusion to count. Once its timing repairs have set those
+gates, the global-route stage puts a diode beside each of them, on its right in
+the same row, unless a diode on the same net already lies within 20 um
+(``SRAM_LOAD_REACH``); the ECO does the same for any gate that its repairs put
+on an SRAM output. Both stages report each such gate with its nearest diode
+(``build/flow/reports/8_sram_output_diodes.txt`` and
+each ECO round's ``*_sram_output_diodes.txt``) and stop if one has no diode on
+its net. The GDS is judged with the SRAMs' own wires and gates by ``make
 antenna-gds`` (``README.rst``).
 
 The grid has Metal1 rails, TopMetal1 straps over the block (the block's supply
