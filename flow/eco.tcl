@@ -275,7 +275,10 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_folder/${output}_congestion.rpt
+# The incremental route keeps every other net's wires as they were detailed-routed, and a rerouted net can then
+# find a grid cell over the capacity that the layer adjustments leave, though the real tracks have room. The
+# detailed router, which sees the tracks, decides, and the round stops if its route leaves a violation.
+global_route -end_incremental -congestion_report_file $report_folder/${output}_congestion.rpt -allow_congestion
 
 # Route the nets without wires
 # The detailed router keeps the wires it reads and routes only the nets that have none.
@@ -303,6 +306,9 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr r
   detailed_route -output_drc $report_folder/${output}_route_drc.rpt {*}$antenna_options
 }
 check_antennas -report_file $report_folder/${output}_antennas.txt
+if {![file exists $report_folder/${output}_route_drc.rpt] || [file size $report_folder/${output}_route_drc.rpt]} {
+  error "the detailed route left violations, or wrote no report: $report_folder/${output}_route_drc.rpt"
+}
 report_sram_diodes $report_folder/${output}_sram_diodes.txt
 if {[report_sram_output_diodes $report_folder/${output}_sram_output_diodes.txt]} {
   error "a gate that an SRAM output drives has no antenna diode on its net"
