@@ -18,8 +18,9 @@ see: a copy of the kit's antenna deck in which a diode or a driver counts for
 a layer only once that layer or a lower one joins it reads
 ``u_error_bank0``'s ``A_ADDR[6]`` at 226 against the cumulative limit of 200
 on the GDS of d5477dc, whose layout is release 2.0's. A chip-level antenna
-run with that deck will show it. The flow that protects the SRAM inputs has
-no release yet (``README.rst``, Status).
+run with that deck will show it. The flow that protects the SRAM inputs and
+the gates that the SRAM outputs drive has no release yet (``README.rst``,
+Status).
 
 Views
 -----

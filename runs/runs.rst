@@ -90,6 +90,7 @@ clean 966357f, release 2.0    final, GDS      0.335     0.00      0.029      0  
 clean b68a34c, SRAM diodes    global route    -0.04     -0.21     0.10       0         n/a  n/a              sram_antennas.rst
 clean 3701bc3, SRAM buffers   global route    -0.04     -0.24     0.09       0         n/a  n/a              sram_antennas.rst
 9cab227, repeaters, trial     global route    -0.10     -0.63     0.10       0         n/a  n/a              sram_antennas.rst
+clean f57285c, output diodes  global route    -0.08     -0.50     0.10       0         n/a  n/a              sram_antennas.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of
@@ -133,4 +134,5 @@ route's, so its earlier rows are those of 9a26e5e.
 
 The runs of the antenna protection at the SRAM inputs are in sram_antennas.rst. The clean runs of b68a34c and 3701bc3,
 on 12 threads, were stopped in their ECO rounds once their routed layouts had shown an antenna fault, and the run of
-9cab227 is a global and detailed route in the working folder from the same clock-tree database, on 12 threads.
+9cab227 is a global and detailed route in the working folder from the same clock-tree database, on 12 threads. The
+clean run of f57285c stopped in its second ECO round, and its build folder was carried on by 78d1492.

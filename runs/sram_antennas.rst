@@ -157,5 +157,37 @@ rules' lines of its report):
    ANTENNA PASS
 
 These routes are a trial: the ECO, the final stages, sign-off and the own
-checks have not run on them, and no clean-checkout run of 9cab227 has been
-made.
+checks did not run on them. The clean-checkout run of f57285c below holds the
+repeaters.
+
+Diodes at the gates that the SRAM outputs drive: clean-checkout run of f57285c
+------------------------------------------------------------------------------
+
+Commit f57285c puts an ``sg13g2_antennanp`` beside each gate that an SRAM
+output drives, once the global route's repairs have set those gates, and the
+ECO does the same for any gate that its repairs put on an SRAM output
+(``doc/plan.rst``, section Floorplan). On the global-route database of
+9cab227's trial, which has none of these diodes, the stage's report counted
+all 281 such gates as without a diode; placed and legalised on that database,
+272 diodes served all 281 gates (4 s).
+
+A fresh clone of f57285c with ``build/`` linked to an empty folder and an
+empty HOME ran ``make signoff`` on 12 threads from 22:54:
+
+.. code-block:: text
+
+   global route (520 s)     setup -0.08 ns   TNS -0.50 ns   hold +0.10 ns   overflow 0
+   SRAM inputs              1,242 with a diode, 305 buffered, 576 repeaters
+   drivers after repairs    2 inputs of u_chan_state with a driver over 80 um from the pin
+                            (86.57 um A_BIST_ADDR[7], 82.32 um A_REN); farthest diode 124.64 um (A_CLK)
+   SRAM output gates        281, 272 diodes placed; after the stage 5 with the nearest diode over 20 um,
+                            the farthest 56.88 um (wire36771, u_chan_state's read data bit 19)
+   detailed route (2,202 s) no router violation; antenna nets cleared in one round (7 diodes)
+   first ECO round (1,025 s) 6 diodes at SRAM output gates; no antenna net after its route
+
+The second ECO round stopped at the end of its incremental global route
+(GRT-0116). Run again on the same database at 6 threads with the congestion
+allowed, that route ended with a total overflow of 1, on one Metal2 grid cell,
+both with and without the round's three new diodes, so the diodes did not
+cause it. Commit 78d1492 lets that route end over capacity and stops an ECO
+round if its detailed route leaves a violation.
