@@ -91,6 +91,7 @@ clean b68a34c, SRAM diodes    global route    -0.04     -0.21     0.10       0  
 clean 3701bc3, SRAM buffers   global route    -0.04     -0.24     0.09       0         n/a  n/a              sram_antennas.rst
 9cab227, repeaters, trial     global route    -0.10     -0.63     0.10       0         n/a  n/a              sram_antennas.rst
 clean f57285c, output diodes  global route    -0.08     -0.50     0.10       0         n/a  n/a              sram_antennas.rst
+78d1492 on f57285c's build    final, GDS      0.319     0.00      0.047      0         0    1,536,480        sram_antennas.rst
 ============================  ==============  ========  ========  =========  ========  ===  ===============  ===========================
 
 The ECO row is the flow's extraction at 1.12 times RC after the ECO's repair, before its route stopped. The ECO rows of

@@ -191,3 +191,49 @@ allowed, that route ended with a total overflow of 1, on one Metal2 grid cell,
 both with and without the round's three new diodes, so the diodes did not
 cause it. Commit 78d1492 lets that route end over capacity and stops an ECO
 round if its detailed route leaves a violation.
+
+Carried on by 78d1492 in the same build folder
+----------------------------------------------
+
+The clone was moved to 78d1492 (with f34a67a's documents, which the flow does
+not read) and ran ``make signoff`` again, from 02:06, with an empty HOME.
+Only the ECO's stage key had changed, so every stage up to the detailed route
+was kept, and the first ECO round ran again:
+
+.. code-block:: text
+
+   first ECO round (998 s)   6 diodes at SRAM output gates; setup +0.24 ns, hold +0.05 ns on its extraction
+   second ECO round (1,017 s) 3 diodes at SRAM output gates; the incremental route ended with congestion
+                             (GRT-0115); detailed route 534, 2, then 0 violations; no antenna net;
+                             setup +0.31 ns, hold +0.05 ns on its extraction
+   SRAM output gates         281 with a diode on the net; 3 by u_chan_state with the nearest diode
+                             27.72 to 36.42 um away after both rounds
+   sign-off                  SIGNOFF PASS, 29 passed: setup +0.319 ns at slow, hold +0.047 ns at fast,
+                             power 104.4 mW, cell area 1,536,480 um2, wire 4,084,420 um
+   make fill-timing          setup +0.186 ns at slow, hold +0.055 ns at fast with the fill grounded
+   make density              no marker on the 36 rules that the block decides
+   antenna_gds.py by hand    ANTENNA PASS, no marker of any of the 31 rules (11 threads, 38.1 min)
+
+The stricter deck ran by hand (``scripts/antenna_gds.py`` with its own work
+folder, beside the run) on that run's ``build/flow/final_filled.gds``
+(SHA-256 beginning 51b216dfcc30), since the run's own ``make antenna-gds``
+step, which comes last among its own checks on 3 threads, had not ended when
+this record was written; nor had the hand-off views. Its report, the metal
+rules' lines:
+
+.. code-block:: text
+
+   rule                  markers
+   Ant.b_Metal1                0
+   Ant.b_Metal2                0
+   Ant.b_Metal3                0
+   Ant.b_Metal4                0
+   Ant.b_Metal5                0
+   Ant.b_TopMetal1             0
+   Ant.b_TopMetal2             0
+   ANTENNA PASS
+
+This is not a release: the build was not one run of one commit from an empty
+folder, and ``make release`` was not run. The ECO rounds each leave about
+the same diodes far from the same three gates, since the rows by
+``u_chan_state`` are full.
